@@ -376,7 +376,7 @@ Unused codes select BYPASS.
      - 32
    * - ``1000``
      - MBIST_CTRL
-     - bit 0 start, bits 4:1 partition select
+     - bit 0 start, bit 1 + n selects ``u_chan<n>``
      - 5
    * - ``1001``
      - MBIST_STATUS
@@ -408,7 +408,9 @@ the checkerboard. The byte-mask check runs at address 0 of each FIFO macro: a
 full write of 0, then writes of 1 under byte masks 0001, 0010, 0100 and 1000
 with a read of the whole word after each, then the same with 1 and 0
 exchanged. A read is compared byte by byte: a byte whose ``mbist_mask`` bit
-is set must hold the element's value, and any other byte its inverse. Every
+is set must hold the element's value, and any other byte its inverse. The
+reads of the byte-mask check therefore carry the cumulative masks 0001, 0011,
+0111 and 1111, and every March read carries 1111. Every
 macro holds new data afterwards, so channels must be stopped before a test
 and started again after it.
 

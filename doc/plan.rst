@@ -2,14 +2,414 @@ Dorado-EXC plan
 ===============
 
 Dorado-EXC is the modulator and channel synthesizer of a four-channel DVB-T
-exciter, with balanced scan, memory BIST and a TAP for production test. It is
+exciter. It takes four cell streams from the FEC block on its north side,
+builds one 2K-mode OFDM channel from each, and places the four channels on the
+8 MHz raster in one 48 MS/s complex stream for the upconverter on its south
+side. Balanced scan, memory BIST and a TAP serve production test. The block is
 built in IHP SG13G2 at 103 MHz as two levels: the channel partition
 ``dorado_chan``, hardened once and placed four times as ``u_chan0`` to
 ``u_chan3`` from west to east, and the top ``dorado_exc``.
 
-.. note::
-   Sections on clocking, floorplan, power and test follow the arithmetic
-   below.
+What is seen at the ports, in the registers and through the TAP is specified
+in the interface document (Dorado-EXC interface). This plan holds the exact
+arithmetic that the reference model and the RTL share, and the clocking,
+floorplan, power grid and test structure, with the sizes and margins that
+follow from them.
+
+Design overview
+---------------
+
+A partition turns a stream of 8-bit cells into 16 MS/s complex samples of one
+channel. Its units are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - function
+   * - ``u_cell_fifo``, ``u_fifo_ram``
+     - ``chan_cell_fifo``, ``sram_2p_512x32``
+     - cell stream slave, 512-word cell store, interleaver scatter for even
+       symbols
+   * - ``u_mapper``
+     - ``chan_mapper``
+     - constellation mapping, pilots and TPS, one bin per cycle
+   * - ``u_bank_a``, ``u_bank_b``
+     - ``chan_bank_set``
+     - two bank sets, each of two ``sram_2p_1024x32`` (``u_ram0``,
+       ``u_ram1``), with the muxes for the compute and play roles
+   * - ``u_ifft``
+     - ``chan_ifft``
+     - 2048-point in-place radix-2 IFFT, one butterfly per cycle
+   * - ``u_playout``
+     - ``chan_playout``
+     - cyclic prefix and symbol, one sample per tick
+   * - ``u_resampler``
+     - ``chan_resampler``
+     - 7:4 polyphase resampler to 16 MS/s
+   * - ``u_control``
+     - ``chan_control``
+     - start, latched configuration, bank roles and unit sequencing
+   * - ``u_mbist_collar``
+     - ``chan_mbist_collar``
+     - BIST pin drive, read compare and sticky fail bits of the five macros
+   * - ``u_reset_sync``
+     - ``cell_reset_sync``
+     - reset synchronizer of the partition
+
+The top holds the shared logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - function
+   * - ``u_clocks``
+     - ``exc_clocks``
+     - AXI clock divider, test-mode clock mux, reset synchronizers,
+       forwarded ``s_axil_aclk``
+   * - ``u_regs``
+     - ``exc_axil_regs``
+     - AXI4-Lite slave and register file
+   * - ``u_sched``
+     - ``exc_sched``
+     - strobes, frame boundaries, channel starts, swap decisions
+   * - ``u_fb``
+     - ``exc_synth_fb``
+     - six-branch, twice-oversampled polyphase synthesis filter bank
+   * - ``u_tap``
+     - ``exc_tap``
+     - IEEE 1149.1 controller with the MBIST registers
+   * - ``u_mbist``
+     - ``exc_mbist``
+     - March C- and byte-mask controller for all twenty macros
+   * - ``u_chan0`` to ``u_chan3``
+     - ``dorado_chan``
+     - the four channels
+
+Two bank sets per channel alternate. While one set is loaded by the mapper
+and transformed by the IFFT, the other is played out, and the two swap at a
+symbol boundary. We estimate 17,000 cells per partition and 16,000 in the top,
+about 84,000 in all, with 20 macros.
+
+Partition ports go straight into a register or come straight from one,
+apart from ``clk``, ``rst_n``, ``scan_en`` and ``test_mode``. A path between
+the levels therefore has a register at the partition end, and the partition
+can be timed from its views alone.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC name
+     - source
+     - period (ns)
+     - domain
+   * - ``clk_core``
+     - port ``clk``
+     - 9.708 in func and mbist, 40 in shift and capture
+     - all partition registers and most of the top
+   * - ``clk_axi``
+     - ``clk_core`` divided by two in ``u_clocks``
+     - 19.416
+     - AXI4-Lite slave and register file
+   * - ``clk_axi_out``
+     - generated on the output port ``s_axil_aclk``
+     - 19.416
+     - forwarded ``clk_axi``, reference of the AXI4-Lite port budgets
+   * - ``clk_tck``
+     - port ``jtag_tck``
+     - 50
+     - TAP
+
+- 9.708 ns is the 103 MHz period (9.7087 ns) rounded down, which makes the
+  target slightly tighter than the clock.
+- Uncertainty is 0.29 ns for setup and 0.05 ns for hold on all clocks in all
+  modes. Derates are 5% early and late on cells and nets.
+- Setup is closed at slow (1.08 V, 125 C) with maximum RC, and hold at both
+  slow and fast.
+- ``clk_axi`` is synchronous to ``clk_core``. Paths between the two are timed
+  as ordinary single-edge paths. Status events from the scheduler last two core
+  cycles to make sure that a ``clk_axi`` edge sees them.
+- ``clk_tck`` is asynchronous to both. Its crossings are the MBIST request
+  into the core domain and MBIST done back into TCK, each through a two-flop
+  ``cell_sync``. The fail bits are stable once done is seen and are sampled
+  without a synchronizer. Crossings and asynchronous inputs are bounded by a
+  9.708 ns maximum delay.
+- In test mode a static mux (``cell_clock_mux``) gives the AXI domain
+  ``clk_core`` itself, and all scanned registers shift on one clock.
+
+Resets
+~~~~~~
+
+- ``rst_n`` resets the core and AXI domains. It is asserted asynchronously
+  and released through a two-flop ``cell_reset_sync`` in each domain. Each
+  partition has a synchronizer of its own and may leave reset one cycle after
+  another. This does no harm because channels only start at a frame
+  boundary.
+- The clock divider is held by the synchronized core reset, never by the raw
+  ``rst_n``. The raw reset then reaches only synchronizers, and the first
+  ``clk_axi`` edge after reset is a full one. While the divider is held,
+  ``s_axil_aclk`` stays low.
+- ``jtag_trst_n`` resets the TAP controller. The MBIST control register of
+  the TAP and the TCK side of its request are reset by ``jtag_trst_n`` or
+  ``rst_n``. A core reset alone therefore aborts a running test and cannot
+  start one.
+- In test mode the reset synchronizers are bypassed and ``rst_n`` reaches the
+  registers directly.
+
+What each reset leaves alone, and what the ports do in and after reset, is
+given in the interface document (Dorado-EXC interface, Resets).
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - held by case analysis
+     - clocks (ns)
+   * - ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0, MBIST enable 0
+     - 9.708, 19.416, 50
+   * - ``mbist``
+     - ``test_mode`` = 0, ``scan_en`` = 0, MBIST enable 1
+     - 9.708, 19.416, 50
+   * - ``shift``
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - 40, 50
+   * - ``capture``
+     - ``test_mode`` = 1, ``scan_en`` = 0
+     - 40, 50
+
+MBIST runs at speed. Capture is a stuck-at capture at the 25 MHz tester
+clock.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the port registers, and the
+2 to 3 ns of tree latency does not come out of them. Each port is driven by
+``sg13g2_buf_4`` and loaded with 20 fF. The time left inside the block is the
+period less the budget and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget (ns)
+     - left inside (ns)
+   * - ``s_cell*`` in and out
+     - ``clk_core``
+     - 3.9
+     - 5.52
+   * - ``m_samp_*`` out
+     - ``clk_core``
+     - 4.9
+     - 4.52
+   * - ``s_axil_*`` in and out
+     - ``clk_axi_out``
+     - 8.7
+     - 10.43
+   * - ``jtag_tms``, ``jtag_tdi`` in
+     - ``clk_tck``
+     - 20 (40%)
+     - 29.71
+   * - ``jtag_tdo`` out, launched on the falling edge
+     - ``clk_tck``
+     - 20 (40%)
+     - 4.71
+   * - ``scan_in`` in shift
+     - ``clk_core``
+     - 16 (40%)
+     - 23.71
+   * - ``scan_out`` in shift, launched by the lockup latch
+     - ``clk_core``
+     - 16 (40%)
+     - 3.71
+
+In shift and capture the other ports also get 40% of the period.
+
+- The cell-stream registers sit at the north pins of the partition, a few
+  tens of microns from the die edge, and 5.52 ns is ample.
+- ``m_samp_*`` leaves the output registers of ``u_fb`` through the south
+  corridor at the die centre, about 140 um away.
+- The AXI4-Lite budget covers the longest run in the block. The forwarded
+  clock travels from ``u_clocks`` at the centre to the west pin, about
+  3.7 mm, and the input data travels the same way back. The 10.43 ns must
+  hold both runs and the setup time. Output data leaves on the same edge as
+  the forwarded clock, and the hold side of the output budget (0 ns) needs the
+  data run to be no shorter than the clock run.
+- TDO changes on the falling edge of TCK, and its 4.71 ns covers the
+  clock-to-output time and the run to the west pin.
+- Each ``scan_out`` is gated with ``test_mode`` in the top, after the
+  partition pin. It is constant in func and mbist, and no functional budget
+  applies through the lockup latch at the end of a chain, where only 0.68 ns
+  would be left.
+
+Data flow
+---------
+
+The channel sample rate is 64/7 MS/s, one sample (a tick) every 721/64 =
+11.265625 clock cycles. A symbol of 2048 + G samples is therefore
+(2048 + G)/64 times 721 cycles, a whole number for all four guard
+intervals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - guard
+     - G
+     - ticks
+     - cycles
+   * - 1/32
+     - 64
+     - 2112
+     - 23,793 (33 x 721)
+   * - 1/16
+     - 128
+     - 2176
+     - 24,514 (34 x 721)
+   * - 1/8
+     - 256
+     - 2304
+     - 25,956 (36 x 721)
+   * - 1/4
+     - 512
+     - 2560
+     - 28,840 (40 x 721)
+
+Channel
+~~~~~~~
+
+1. ``u_cell_fifo`` registers the AXI4-Stream cells and stores them four to a
+   word in the 512x32 macro. A symbol of 1512 cells takes 378 words, which
+   leaves 134 words for the start of the next one. Because the macro is a
+   RAM, the symbol interleaver works by addressing. An odd symbol is written
+   in order and the mapper gathers position H(q). An even symbol is scattered
+   on the write side by an H(q) generator in the FIFO, which writes cell q
+   into byte H(q) mod 4 of word H(q)/4 under the byte mask, and the mapper
+   reads in order. The scatter needs the whole 378-word region free.
+   ``tready`` therefore stays low before an even symbol until the previous
+   symbol has been read, about 2,100 cycles after its mapping starts. The
+   FEC then has more than 21,000 cycles of the symbol period left to deliver
+   the next symbol.
+2. ``u_mapper`` starts when the compute set is free and the FIFO holds a
+   complete symbol. It walks the 2048 bins in the order given under Channel
+   arithmetic and writes one bin per cycle. Loading takes 2048 cycles.
+3. ``u_ifft`` starts when the mapper is done and runs 11 passes of 1024
+   butterflies, one per cycle, 11,264 cycles in all. Address i lies in the
+   macro given by the parity of its bits. The two operands of a butterfly
+   differ in one address bit and always lie in different macros, and each
+   macro sees one port-B read and one port-A write per cycle.
+4. When the IFFT is done, ``u_control`` raises ``stat_ready``. At the
+   next symbol boundary with a swap the sets exchange roles and ``u_playout``
+   reads the new play set, the last G samples first as the cyclic prefix and
+   then all 2048, one per tick. Samples are read at the bit-reversed address,
+   because the IFFT leaves them in that order.
+5. ``u_resampler`` converts the played samples to 16 MS/s on the common
+   strobe and drives ``smp_data`` and ``smp_valid`` to the top.
+
+Loading and transforming a symbol takes 2048 + 11,264 cycles plus the
+pipelines, about 13,400 cycles. Against the shortest symbol period of 23,793
+cycles the compute set is done with about 10,400 cycles to spare.
+
+A butterfly writes back at most 8 cycles after its operands are read, and
+the IFFT moves from one pass to the next without a pause. The next pass reads
+an address at the earliest 512 cycles after the current pass has read it
+(address 512 between passes 0 and 1). A write-back therefore lands long
+before the next read of its word.
+
+Scheduler
+~~~~~~~~~
+
+``u_sched`` derives three strobes from ``clk_core`` with two fractional
+accumulators:
+
+- the 48 MS/s output strobe, 48 in 103 cycles or 336 in 721
+- the 16 MS/s channel strobe (``sync_strobe``) on each third output strobe,
+  112 in 721 cycles
+- the 64/7 MS/s tick (``sync_tick``), 64 in 721 cycles
+
+A frame boundary falls every 2,163 cycles (3 x 721). It holds 1,008 output
+strobes, 336 channel strobes and 192 ticks. Both accumulators and the strobe
+divider are back at their starting phase at each boundary, and the frame
+number of a boundary is a multiple of 336 and hence even. Channels enabled by
+one register write start together at the next boundary. Symbol periods are
+multiples of 721 cycles, and channels in different modes keep a fixed phase to
+the strobes for as long as they run.
+
+At each symbol boundary of a channel the scheduler swaps its bank sets if
+``stat_ready`` is high. If it is low, the channel has underflowed. The rule
+for that case is in the interface document (Dorado-EXC interface, Channel
+start and symbol timing).
+
+Filter bank
+~~~~~~~~~~~
+
+``u_fb`` takes the four ``smp_data`` at a fixed delay after each channel
+strobe, sums channels that share a slot, and forms three 48 MS/s outputs per
+frame as given under Filter bank arithmetic. Each output needs 2 ``FB_TAPS``
+complex-by-real taps, which is 4 ``FB_TAPS`` real products, and an output
+falls each 103/48 = 2.15 cycles. About 2 ``FB_TAPS`` real multipliers
+therefore run at the full output rate, 8 at the planned ``FB_TAPS`` = 4.
+``FB_TAPS`` (3 to 6 accepted) is the sizing parameter of the top. It is set
+after the first synthesis to bring the top nearest 16,000 cells, and the
+output rate does not depend on it.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - macro
+     - size (um)
+     - per partition
+     - total
+   * - cell FIFO
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 685.49 x 219.77
+     - 1
+     - 4
+   * - bank sets A and B
+     - ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+     - 685.49 x 385.37
+     - 4
+     - 16
+
+Port A writes and port B reads, in function and in BIST.
+
+- Each macro is behind a wrapper (``sram_2p_512x32``, ``sram_2p_1024x32``)
+  that ties ``A_DLY`` and ``B_DLY`` to 1, ties the unused pins and the bit
+  masks the function does not need, and clocks the function and BIST ports
+  from one clock.
+- The clock-to-data time at slow is 7.41 to 7.71 ns on the 1024-word macro
+  and 6.56 to 6.70 ns on the 512-word one. Read data therefore goes straight
+  into a register placed at the pin row of the macro, with no logic before
+  it. That leaves about 1.6 ns on the 1024-word macro before derates
+  (9.708 less 0.29 uncertainty, about 7.45 ns access and 0.35 ns flop setup),
+  and about 1.2 ns once the 5% late derate is applied to the access time. Read data at
+  the wrapper is valid in the second cycle after the read.
+- Address setup is negative, but address hold is about 0.85 ns and data-in
+  hold about 1.03 ns at slow. The macro inputs need that margin from the tree
+  or from hold buffers. A macro clock advanced by the tree helps both the read
+  path and the input hold.
+- The macros have no collision handling. A port-B read of the word that port
+  A writes in the same cycle returns the old word. No unit does that, and
+  each wrapper asserts it in all bench runs.
+- Signal pins lie on the bottom edge on Metal2 and supply pins are Metal4
+  stripes. The macros block Metal1 to Metal4. Orientation is R0 or MX only.
 
 Channel arithmetic
 ------------------
@@ -190,3 +590,408 @@ The output sample n = 3r + i (i = 0, 1, 2) is then
 
 per component, where g is the prototype of 6 ``FB_TAPS`` taps and V of a frame
 before reset is zero. The prototype passes a channel at unity gain.
+
+Floorplan
+---------
+
+Partition size
+~~~~~~~~~~~~~~
+
+We size the partition from its cell estimate and its macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - basis
+     - area (mm2)
+   * - logic cells
+     - 17,000 at about 22 um2
+     - 0.374
+   * - scan flops
+     - 12% of the logic
+     - 0.045
+   * - clock tree and repair
+     - 15% of the logic
+     - 0.056
+   * - standard cells
+     -
+     - 0.475
+   * - free area
+     - cells at 52% utilization
+     - 0.913
+   * - macros
+     - 4 x 0.2642 + 0.1507
+     - 1.207
+   * - halos
+     - 10 um around each macro
+     - 0.106
+   * - partition
+     -
+     - 2.23
+
+Utilization is standard-cell area over the core less macros and halos. The
+first outline is 1670 x 1320 um (2.20 mm2), which gives 53% at the estimate.
+The outline is set from the first synthesized netlist so that the placed
+design lands at 52%, and it is frozen with the RTL.
+
+Partition layout
+~~~~~~~~~~~~~~~~
+
+- Bank set A lies along the north edge in R0, pins facing south. Its two
+  macros sit side by side, flush with the east edge, with ``u_ram0`` to the
+  west.
+- Bank set B lies along the south edge in MX, pins facing north, below bank
+  set A.
+- The band between them, about 530 um high, holds the butterfly, twiddle
+  generator, bank muxes, mapper, playout and resampler. All four bank pin
+  rows face this band, which keeps the bank-to-butterfly wiring short.
+- A free column about 250 um wide lies west of both bank sets. The cell
+  stream and scan pins are on the north edge at the top of this column, and
+  all other partition pins are on the south edge at its foot, because the
+  banks block Metal1 to Metal4 along the rest of both edges.
+- The FIFO macro sits at the west end of the band in MX, pins facing north
+  toward bank set A across the cell FIFO logic. The cell stream comes down
+  the free column straight to it.
+
+Facing pin rows are at least 120 um apart.
+
+Die
+~~~
+
+The partitions lie in a row along the long axis with the top logic at the
+centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size (um)
+   * - partition (four, R0)
+     - 1670 x 1320
+   * - channel between ``u_chan0`` and ``u_chan1``, and between ``u_chan2``
+       and ``u_chan3``
+     - 40
+   * - top centre, between ``u_chan1`` and ``u_chan2``
+     - 680 x 1320
+   * - west and east margins
+     - 30 each
+   * - south corridor, full length
+     - 140
+   * - north strip
+     - 40
+   * - die
+     - 7500 x 1500
+
+The width is 4 x 1670 + 2 x 40 + 680 + 2 x 30 = 7500 um, and the height
+140 + 1320 + 40 = 1500 um, which is the 5:1 outline. The partitions abut the
+top centre. The 16,000 top cells, with the same scan and repair allowance,
+take about 0.45 mm2, half of the 0.90 mm2 of the top centre.
+
+- The north strip holds the port buffers of the cell streams and scan ports
+  and the ``test_mode`` gates on ``scan_out``.
+- The west margin holds the buffers of the west ports. Those pins lie within
+  the height of the corridor.
+- The sample pins lie at the centre of the south edge, below ``u_fb``.
+
+Corridor
+~~~~~~~~
+
+A partition cannot be crossed east to west. It owns Metal1 to Metal5, and
+TopMetal1 runs north to south. All long top wiring therefore runs in the
+south corridor on Metal3 and Metal5, with its repeaters and pipeline
+registers: the clock trunk, AXI4-Lite and TAP from the west, reset,
+configuration, strobes and MBIST out to the partitions, and samples and status
+back. The top-facing pins of the partitions sit on their south edges, and
+these wires leave the corridor only briefly.
+
+At a 0.42 um pitch the corridor has 333 tracks on each of Metal3 and Metal5,
+666 in all. The busiest point is east of ``u_chan1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - count
+   * - west ports (``clk``, ``rst_n``, TAP, AXI4-Lite)
+     - 106
+   * - south pins of ``u_chan0``
+     - 83
+   * - south pins of ``u_chan1``
+     - 83
+   * - total
+     - 272
+
+That is 41% of the tracks. The top grid has no Metal5 straps in the corridor,
+so both layers stay free for signals apart from the via stacks down to the
+cell rails. The longest run, from the pins of ``u_chan0`` to the top centre,
+is about 3.6 mm and starts at a partition output register.
+
+Clock tree
+~~~~~~~~~~
+
+A trunk runs from ``clk`` on the west edge along the corridor to a root at
+the centre. Balanced branches run from there to the four partition clock pins
+and the top registers. The partition clock pins lie at the west end of the
+south edges, from about 0.5 mm (``u_chan2``) to 3.6 mm (``u_chan0``) from the
+root, and the nearer branches are padded to match. The insertion delay inside
+the partition comes from its timing views. We expect 2 to 3 ns of latency
+at the registers.
+
+Layers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signals
+     - grid
+     - supply pins
+   * - partition
+     - Metal1 to Metal5
+     - TopMetal1, and Metal5 over the macros
+     - TopMetal1
+   * - top
+     - Metal1 to TopMetal1
+     - Metal5 and TopMetal1 in the top centre, TopMetal2 over the whole die
+     - TopMetal2 taps
+
+Metal1, Metal3, Metal5 and TopMetal2 run east to west, and Metal2, Metal4 and
+TopMetal1 north to south.
+
+Power
+-----
+
+Grid
+~~~~
+
+- In the partition, TopMetal1 straps run north to south over the whole area
+  and carry the supply pins. The Metal1 cell rails are tied to them through
+  via stacks. Over the macros, Metal5 straps cross the Metal4 supply stripes
+  of the macros and join the TopMetal1 straps, which leaves Metal5 over the
+  logic to signals.
+- In the top, TopMetal2 straps run along the whole die for power only. They
+  drop onto the TopMetal1 pins of the partitions and onto the TopMetal1 and
+  Metal5 grid of the top centre. Cell rows in the corridor are fed from
+  TopMetal1 through via stacks.
+- Five TopMetal2 taps per rail feed the die along its long axis, one over
+  each partition and one over the top centre.
+
+IR drop
+~~~~~~~
+
+The limit is 2% of the supply at 1.25 times the heavier load. Static drop
+scales with current, which makes it 1.6% at the power of the heavier load
+itself. The drops of the two levels add, and we share the 1.6% as 1.0% for
+the top grid and 0.6% for the partition grid, which is 12 mV and 7.2 mV at
+1.20 V.
+
+The heavier load is the MBIST window. The estimate below uses the typical
+Liberty of the PDK.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - macro accesses
+     - macro power (mW)
+   * - all-macro MBIST
+     - each macro in each cycle, half reads and half writes (58.9 pJ a write
+       and 48.3 pJ a read on the 1024-word macro, 42.3 and 36.0 pJ on the
+       512-word one, which is idle for the upper half of the addresses)
+     - 96, of which 24 per partition
+   * - full load
+     - both compute macros read and write in each of 11,264 IFFT cycles, with
+       the mapper, playout and FIFO traffic, per 23,793-cycle symbol
+     - 47, of which 12 per partition
+
+The clock runs in both windows, and the clock tree and flops draw about the
+same in each. The extra logic switching at full load, mostly in the
+butterflies and the filter bank, is expected to stay well below the 49 mW
+difference in the macros. The signoff power run is therefore the MBIST
+window, in mode ``mbist``, at both levels. The full-load window is run
+through the same command and held to the same shares. Both windows cover
+steady state only. These figures are estimates until the power runs replace
+them.
+
+Test
+----
+
+Scan
+~~~~
+
+- Scan uses ``sg13g2_sdfrbp_1`` flops, stitched in placement order.
+- Each partition has four chains (``scan_in[3:0]``, ``scan_out[3:0]``), each
+  ending in a lockup latch (``sg13g2_dllrq_1``) before its ``scan_out``.
+- The top has four chains on scan bits 16 to 19. A lockup latch goes where a
+  chain passes between registers of ``clk_core`` and ``clk_axi``. The two are
+  one clock in test mode but leave the tree on different branches.
+- TAP registers and the clock divider are not scanned. No chain ends on the
+  first stage of a synchronizer.
+- In test mode the reset synchronizers are bypassed, clock gates
+  (``sg13g2_slgcp_1``) are opened through their test enable, the AXI domain
+  runs on ``clk_core``, and ``scan_out`` is gated with ``test_mode`` in the
+  top.
+- Shift runs at 25 MHz.
+
+Each chain must be within 10% of the mean length of all 20. With 16
+partition chains of length Lp and 4 top chains of length Lt, the mean is
+0.8 Lp + 0.2 Lt, and the top chains are the ones that move away from it. The
+rule holds when Lt differs from Lp by at most 12.5% of the mean. The scanned
+flops of the top must therefore be within about 12% of those of one
+partition, with chains balanced to one flop within each level.
+
+Hold buffers stay under 10% of the cell area at each level.
+
+Memory BIST
+~~~~~~~~~~~
+
+``u_mbist`` runs March C- {any(w0); up(r0,w1); up(r1,w0); down(r0,w1);
+down(r1,w0); any(r0)} with a solid and then a checkerboard background, one
+operation per cycle, on the macros of the selected partitions. Writes use
+port A and reads port B, as in function. Because a read and a write never
+share a cycle, no element turn needs an idle cycle, and the read of a word in
+the cycle after a write to its neighbour catches coupling faults between
+neighbouring words. A byte-mask check on the FIFO macros follows, with
+``mbist_fifo_only`` keeping the bank macros idle. The backgrounds, the
+byte-mask sequence and the compare rule are given in the interface document
+(Dorado-EXC interface, TAP).
+
+The controller broadcasts each operation through one register stage to all
+partitions. Each collar registers ``mbist_*``, drives the BIST pins of its
+five macros through their wrappers, compares the read data two cycles later
+and keeps a sticky fail bit for each macro. The 512-word macros ignore
+addresses from 512 up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - clk cycles
+   * - March C-, solid background, 10 operations x 1024 words
+     - 10,240
+   * - March C-, checkerboard background
+     - 10,240
+   * - byte-mask check
+     - 18
+   * - request synchronizer, broadcast, collar, read latency, done
+       synchronizer
+     - about 20
+   * - TAP scans to start the test and read the status, about 60 TCK at
+       20 MHz
+     - about 310
+   * - total
+     - about 20,830
+
+The bench must count fewer than 50,000 cycles from the start of the first TAP
+scan to the end of the status read. The plan leaves a factor of 2.4.
+
+TAP
+~~~
+
+The TAP is an IEEE 1149.1 controller with IDCODE, BYPASS, MBIST_CTRL and
+MBIST_STATUS. Codes, lengths and fields are in the interface document
+(Dorado-EXC interface, TAP). The start request crosses into ``clk_core``
+through a synchronizer, and the status comes back once done has been
+synchronized into TCK.
+
+Budgets and checks
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - judged by
+   * - partition cells
+     - 17,000 planned, recorded at each synthesis
+     - run table, and signoff ``size`` (setting 34,000)
+   * - top cells
+     - 16,000 planned, set with ``FB_TAPS``
+     - run table, and signoff ``size`` (setting 32,000)
+   * - setup and hold
+     - slow with 5% OCV, hold also at fast, all four modes
+     - signoff ``slack`` and ``corners``, and our flat timing across both
+       levels
+   * - port budgets and port-register skew
+     - the table under Port budgets
+     - signoff ``sdc``, ``slack`` and ``clocks``
+   * - crossings
+     - listed schemes, 9.708 ns bound
+     - signoff ``crossings`` and ``constrained``
+   * - constraints
+     - all endpoints constrained, each exception with a reason
+     - signoff ``constrained`` and ``exceptions``, and ``signoff run
+       --early`` on both levels in CI
+   * - IR drop
+     - 0.6% partition, 1.0% top, at the power of the heavier load
+     - signoff ``ir`` on the MBIST window, and on the full-load window
+       through the same command
+   * - output rate
+     - 48 MS/s, figure ``out_msps`` of the workload run
+     - signoff goal ``bench_out_msps``
+   * - MBIST
+     - under 50,000 cycles, figure ``mbist_cycles`` of the mbist run
+     - signoff goal ``bench_mbist_cycles``
+   * - layers
+     - partition signals to Metal5, top to TopMetal1, TopMetal2 power only
+     - signoff ``routing``
+   * - DRC, LVS, antennas
+     - clean, no waiver
+     - signoff ``drc``, ``lvs`` and ``antenna``
+   * - utilization, outline, channels, keep-outs, pin edges, macro orientation
+     - 52%, 5:1, 50 um, this floorplan
+     - our floorplan check, in CI
+   * - scan balance, lockup latches, hold-buffer area
+     - 10%, one at each crossing, 10%
+     - our scan check, in CI
+   * - scan shift
+     - all chains shift correctly on the final netlist
+     - our scan shift simulation
+   * - control outputs after reset
+     - none unknown
+     - our four-state simulation (Icarus)
+   * - skew and insertion delay across levels
+     - reported
+     - our flat timing
+
+The bench has these runs, each compared with the reference model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it exercises
+   * - ``workload``
+     - four channels at 64-QAM and guard 1/32 for at least two symbols each.
+       It prints ``FIGURE out_msps`` over a whole number of 103-cycle frames
+       in steady state, fails on any underflow or sample that differs from
+       the model, and gives the full-load activity.
+   * - ``mbist``
+     - a test started and read through the TAP on all twenty macros. It
+       prints ``FIGURE mbist_cycles`` and fails unless all macros pass.
+       Its window is the signoff power run.
+   * - ``mixed``
+     - channels in different constellations, guards and slots, started
+       together, with even and odd symbols
+   * - ``reset_core``
+     - ``rst_n`` in mid-traffic, in mid-symbol and during MBIST, and an
+       access in the first cycle after its release
+   * - ``reset_tap``
+     - ``jtag_trst_n`` during traffic and during MBIST, and a TAP access in
+       the first cycle after it
+   * - ``backpressure``
+     - a late symbol from the FEC, with the underflow and the retry at the
+       next boundary
+   * - ``misalign``
+     - a ``tlast`` off the 1512th cell, the dropped symbol and the recovery
+   * - ``axil``
+     - all registers, byte strobes, unmapped addresses and the concurrent
+       cases of the interface document
+   * - ``tap``
+     - instruction capture, IDCODE, BYPASS and TDO on the falling edge
+   * - ``cfg_change``
+     - a configuration written while a channel runs, taking effect at its
+       next start

@@ -1,0 +1,193 @@
+Dorado-EXC integration notes
+============================
+
+Dorado-EXC is a 7500 x 1500 um strip that sits between the FEC block on its
+north side and the upconverter on its south side. It takes four cell streams
+from the FEC block and gives one 48 MS/s complex sample stream to the
+upconverter. Software reaches it over AXI4-Lite, and production test over
+scan and the TAP. Ports, registers and the TAP instructions are specified in
+the interface document (Dorado-EXC interface), and sizes and budgets are
+derived in the plan (Dorado-EXC plan).
+
+Outline and supply
+------------------
+
+- The north edge carries the cell streams and the partition scan ports,
+  each group over its partition, with the top scan ports, ``scan_en`` and
+  ``test_mode`` over the centre. The west edge carries the clocks,
+  resets, TAP and AXI4-Lite ports, within the lowest 140 um. The sample
+  stream leaves at the centre of the south edge.
+- The block routes signals up to TopMetal1 and uses TopMetal2 for its power
+  straps, so no chip wiring can cross it.
+- VDD and VSS (1.20 V) are fed at five TopMetal2 taps per rail along the long
+  axis, one over each partition and one over the centre. The IR budget of
+  the block covers the drop from these taps inward, and the chip grid must
+  hold the taps at the supply.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - frequency
+     - source
+   * - ``clk``
+     - in
+     - 103 MHz
+     - chip core clock, shared with the FEC block and the upconverter
+   * - ``jtag_tck``
+     - in
+     - up to 20 MHz
+     - chip JTAG chain, asynchronous to ``clk``
+   * - ``s_axil_aclk``
+     - out
+     - 51.5 MHz
+     - ``clk`` divided by two inside the block, for the AXI4-Lite master
+
+- The AXI4-Lite interface runs on ``s_axil_aclk``, and the master must take
+  its port clock from that pin. Logic behind the master may run on another
+  clock through a synchronizer.
+- While the core is in reset ``s_axil_aclk`` stops low. The AXI4-Lite master
+  must therefore be reset with the block, from the same ``rst_n``, and must
+  not rely on its port clock during reset. A request on the first rising edge
+  of ``s_axil_aclk`` after release is accepted.
+- ``rst_n`` is asserted asynchronously and released inside the block
+  through synchronizers. ``jtag_trst_n`` resets the TAP alone and may be tied
+  to the chip TRST. What each reset does is listed in the interface
+  document (Dorado-EXC interface, Resets).
+- ``test_mode`` must be held at 0 and ``scan_en`` at 0 in functional use.
+
+Abutment budgets
+----------------
+
+The budgets count from the mean clock arrival at the port registers of the
+block. The chip clock tree must therefore balance the registers of the
+neighbours to those port registers, whose insertion delay is given in the
+Liberty view of the block (about 2 to 3 ns). Inputs are assumed to be driven by ``sg13g2_buf_4``
+or stronger, and each output to see at most 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - neighbour
+     - the block needs
+     - the block gives
+   * - ``s_cell<n>_tdata``, ``_tvalid``, ``_tlast``
+     - FEC block
+     - arrival within 3.9 ns of the clock edge
+     -
+   * - ``s_cell<n>_tready``
+     - FEC block
+     -
+     - 3.9 ns of the cycle left to the FEC block
+   * - ``m_samp_tdata``, ``m_samp_tvalid``
+     - upconverter
+     -
+     - 4.9 ns of the cycle left to the upconverter
+   * - ``s_axil_*`` inputs
+     - AXI4-Lite master
+     - arrival within 8.7 ns of the ``s_axil_aclk`` edge at the pin
+     -
+   * - ``s_axil_*`` outputs
+     - AXI4-Lite master
+     -
+     - 8.7 ns of the ``s_axil_aclk`` period left to the master, and no
+       change before the edge at the pin
+   * - ``jtag_*``, ``scan_*``
+     - tester
+     - 40% of the period
+     - 40% of the period
+
+Stream rules
+~~~~~~~~~~~~
+
+- The FEC block sends 1512 cells per symbol with ``tlast`` on the last one,
+  and may hold ``tvalid`` and ``tdata`` until it sees ``tready``.
+- After a channel starts, its first symbol must be complete within about
+  10,000 cycles at guard 1/32 (more at longer guards), and each later symbol
+  before the channel needs it. Otherwise the channel underflows and plays one
+  symbol period of zeros.
+- Before each even symbol, ``tready`` stays low until the previous symbol has
+  been read by the mapper, about 2,100 cycles after its mapping starts.
+- The upconverter takes 48 samples in every 103 cycles with no
+  back-pressure, whether or not a channel runs.
+
+Scan
+----
+
+- There are 20 chains: ``scan_in`` and ``scan_out`` bits 4n to 4n+3 belong
+  to ``u_chan<n>`` and bits 16 to 19 to the top. Chains are balanced to within
+  10% of their mean length. Their definitions are a hand-off view.
+- With ``test_mode`` at 1, all scanned registers run on ``clk``, the reset
+  synchronizers are bypassed so that ``rst_n`` acts directly, and the clock
+  gates are open. ``scan_en`` selects shift.
+- Shift and capture run at 25 MHz. Each chain ends in a lockup latch, so
+  ``scan_out`` changes on the falling edge of ``clk``.
+- ``scan_out`` is held low while ``test_mode`` is 0.
+- The TAP and the clock divider are not on any chain.
+
+Running MBIST through the TAP
+-----------------------------
+
+A test overwrites every macro, so the channels must be stopped first and
+started again afterwards. A full test on all four partitions takes about
+20,500 ``clk`` cycles (about 200 us).
+
+1. Stop the channels by writing 0 to ``CTRL``.
+2. Reset the TAP (``jtag_trst_n`` low, or five TCK cycles with TMS high) and
+   go to Run-Test/Idle.
+3. Load instruction ``1000`` (MBIST_CTRL) and shift in ``11111``, which sets
+   start and selects all four partitions. The test starts on Update-DR.
+4. Load instruction ``1001`` (MBIST_STATUS) and shift out 22 bits, repeating
+   until done (bit 0) reads 1.
+5. The test has passed when bit 1 (any fail) is 0. Bits 21:2 give the fail
+   bit of each macro, in the order of the interface document. The same
+   result can be read at ``MBIST_RESULT`` over AXI4-Lite.
+6. Load MBIST_CTRL again and shift in ``00000``, which clears the result
+   and lets the next test see start rise. Then start the channels again.
+   They begin at symbol 0.
+
+Clearing start, or a reset of either domain, aborts a running test.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - levels
+     - status
+   * - GDS
+     - ``dorado_chan``, ``dorado_exc``
+     - not produced yet
+   * - LEF abstract
+     - ``dorado_chan``, ``dorado_exc``
+     - not produced yet
+   * - Liberty timing view, slow and fast
+     - ``dorado_chan``, ``dorado_exc``
+     - not produced yet
+   * - final netlist with scan
+     - ``dorado_chan``, ``dorado_exc``
+     - not produced yet
+   * - SPEF, slow and fast
+     - ``dorado_chan``, ``dorado_exc``
+     - not produced yet
+   * - SDC for func, mbist, shift and capture
+     - ``dorado_chan``, ``dorado_exc``
+     - written for ``dorado_chan``, not yet for ``dorado_exc``
+   * - scan chain definitions
+     - both
+     - not produced yet
+   * - TAP instructions
+     - ``dorado_exc``
+     - in the interface document (Dorado-EXC interface, TAP)
+
+No level has been placed and routed at this revision, so the layout views and
+everything extracted from them are still to come. They are to be built by the
+Makefile from a clean checkout, which has no target for them yet. Until the
+sign-off runs pass, every view is a preliminary one.
