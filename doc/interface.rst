@@ -184,11 +184,12 @@ in parity from then on. Before the cells of an even symbol are taken,
 which takes about 2,100 cycles after that symbol's computation starts. The
 cells of an odd symbol are taken as soon as there is room in the FIFO.
 
-A symbol whose ``tlast`` does not fall on its 1512th cell is dropped. Cells
-are then discarded up to and including the next ``tlast``, the channel's cell
-error bit is set, and the next cell starts a new symbol of the same parity as
-the dropped one. A channel therefore recovers its alignment at the first
-``tlast`` after a fault.
+A symbol whose ``tlast`` does not fall on its 1512th cell is dropped, and
+the channel's cell error bit is set. A ``tlast`` before the 1512th cell ends
+the dropped symbol. If the 1512th cell comes without ``tlast``, cells are
+discarded up to and including the next ``tlast``. The next cell then starts a
+new symbol of the same parity as the dropped one, so a channel recovers its
+alignment at the first ``tlast`` after a fault.
 
 The sample stream
 -----------------
@@ -218,7 +219,9 @@ so no symbol is lost and the pilot and TPS symbol count is not advanced by
 the missed period.
 
 Clearing an enable bit stops that channel at once. Its FIFO is emptied, its
-computation is abandoned, and it plays zeros. A later start begins again at
+computation is abandoned, and it plays zeros. ``tready`` falls within three
+cycles of the stop, and a cell taken in those cycles is discarded with the
+rest of the FIFO. A later start begins again at
 symbol 0 of frame 0 of a superframe.
 
 The symbol period is 2048 + G samples at 64/7 MS/s, which is 23,793 cycles
@@ -418,8 +421,9 @@ Partition ports
 ---------------
 
 ``dorado_chan`` is placed four times. Every output is driven by a register and
-every input goes to a register, except ``clk``, ``rst_n``, ``scan_en`` and
-``test_mode``.
+every input goes to a register, except ``clk``, ``rst_n``, ``scan_en``,
+``test_mode`` and the scan chains, whose ends the flow connects to
+``scan_in`` and ``scan_out``.
 
 .. list-table::
    :header-rows: 1
