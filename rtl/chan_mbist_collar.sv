@@ -41,9 +41,16 @@ module chan_mbist_collar (
   logic       fifo_only;
   logic       clear;
 
+  // The enable follows the top's register, which a reset clears, so it
+  // falls on the first clock edge of a reset. The macros allow no access in
+  // the cycle before BIST_EN changes, and by then the strobes below are
+  // already cleared.
+  always_ff @(posedge clk) begin
+    enable <= mbist_en;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      enable <= 1'b0;
       write <= 1'b0;
       read <= 1'b0;
       address <= '0;
@@ -53,7 +60,6 @@ module chan_mbist_collar (
       fifo_only <= 1'b0;
       clear <= 1'b0;
     end else begin
-      enable <= mbist_en;
       write <= mbist_we;
       read <= mbist_re;
       address <= mbist_addr;

@@ -22,11 +22,15 @@ module exc_mbist (
 
   localparam int DRAIN_CYCLES = 10;  // the last read reaches fail_collected after 7
 
+  // The macros allow no access in the cycle before or after BIST_EN
+  // changes, so SETUP and STOP hold the enable for one idle cycle.
   typedef enum logic [2:0] {
     IDLE,
+    SETUP,
     MARCH,
     BYTE_MASK,
     DRAIN,
+    STOP,
     DONE
   } state_t;
 
@@ -87,7 +91,7 @@ module exc_mbist (
   logic       last_address;
   logic [2:0] next_element;
 
-  assign testing = state == MARCH || state == BYTE_MASK || state == DRAIN;
+  assign testing = state == SETUP || state == MARCH || state == BYTE_MASK || state == DRAIN;
   assign begin_test = start_rise && (select_sync != 4'd0) && !testing;
   assign abort_test = !start_delayed && testing;
   assign descending = element == 3'd3 || element == 3'd4;
@@ -106,9 +110,9 @@ module exc_mbist (
       mask_step <= '0;
       drain_count <= '0;
     end else if (abort_test) begin
-      state <= IDLE;
+      state <= STOP;
     end else if (begin_test) begin
-      state <= MARCH;
+      state <= SETUP;
       selected <= select_sync;
       checkerboard <= 1'b0;
       element <= '0;
@@ -119,6 +123,14 @@ module exc_mbist (
       drain_count <= '0;
     end else begin
       case (state)
+        SETUP: begin
+          state <= MARCH;
+        end
+
+        STOP: begin
+          state <= IDLE;
+        end
+
         MARCH: begin
           if (element != 3'd0 && element != 3'd5 && !second_op) begin
             second_op <= 1'b1;
@@ -248,7 +260,7 @@ module exc_mbist (
       chan_mbist_fifo_only <= 1'b0;
       chan_mbist_clear <= 1'b0;
     end else begin
-      chan_mbist_en <= (testing && !abort_test) ? selected : 4'd0;
+      chan_mbist_en <= (testing || state == STOP) ? selected : 4'd0;
       chan_mbist_we <= op_write && !abort_test;
       chan_mbist_re <= op_read && !abort_test;
       chan_mbist_addr <= address;

@@ -1,0 +1,914 @@
+`timescale 1ns/1ps
+
+module dorado_tb;
+
+    // REGISTER MAP
+    localparam logic [7:0] ID_ADDRESS           = 8'h00;
+    localparam logic [7:0] CTRL_ADDRESS         = 8'h04;
+    localparam logic [7:0] STATUS_ADDRESS       = 8'h08;
+    localparam logic [7:0] CFG_ADDRESS          = 8'h10;
+    localparam logic [7:0] MBIST_RESULT_ADDRESS = 8'h20;
+
+    localparam logic [31:0] ID_VALUE   = 32'hD0EC_0100;
+    localparam logic [31:0] CFG_MASK   = 32'h0007_1FFF;
+    localparam logic [1:0]  OKAY       = 2'b00;
+    localparam logic [1:0]  SLVERR     = 2'b10;
+
+    // TAP CODES
+    localparam logic [3:0]  IDCODE       = 4'b0001;
+    localparam logic [3:0]  MBIST_CTRL   = 4'b1000;
+    localparam logic [3:0]  MBIST_STATUS = 4'b1001;
+    localparam logic [3:0]  BYPASS       = 4'b1111;
+    localparam logic [31:0] IDCODE_VALUE = 32'h0D0E_0001;
+
+    localparam int MBIST_LIMIT = 50000;
+    localparam int CELLS_PER_SYMBOL = 1512;
+
+    // CLOCKS AND RESETS
+    real         period_ns = 9.708;
+    logic        clk = 1'b0;
+    logic        jtag_tck = 1'b0;
+    logic        rst_n = 1'b0;
+    logic        jtag_trst_n = 1'b0;
+    logic [63:0] cycle = '0;
+    string       test = "workload";
+    int          errors = 0;
+
+    initial begin
+        void'($value$plusargs("test=%s", test));
+        void'($value$plusargs("period_ns=%f", period_ns));
+        forever #(period_ns / 2.0) clk = ~clk;
+    end
+
+    // TCK runs at 50 ns from an offset that keeps its edges off the core clock grid
+    initial begin
+        #13.37;
+        forever #25.0 jtag_tck = ~jtag_tck;
+    end
+
+    always @(posedge clk)
+        cycle <= cycle + 1;
+
+    // DUT
+    logic        s_axil_aclk;
+    logic [7:0]  s_axil_awaddr;
+    logic        s_axil_awvalid;
+    logic        s_axil_awready;
+    logic [31:0] s_axil_wdata;
+    logic [3:0]  s_axil_wstrb;
+    logic        s_axil_wvalid;
+    logic        s_axil_wready;
+    logic [1:0]  s_axil_bresp;
+    logic        s_axil_bvalid;
+    logic        s_axil_bready;
+    logic [7:0]  s_axil_araddr;
+    logic        s_axil_arvalid;
+    logic        s_axil_arready;
+    logic [31:0] s_axil_rdata;
+    logic [1:0]  s_axil_rresp;
+    logic        s_axil_rvalid;
+    logic        s_axil_rready;
+    logic        jtag_tms;
+    logic        jtag_tdi;
+    logic        jtag_tdo;
+    logic [7:0]  cell_tdata [4];
+    logic [3:0]  cell_tvalid;
+    logic [3:0]  cell_tlast;
+    logic [3:0]  cell_tready;
+    logic [31:0] m_samp_tdata;
+    logic        m_samp_tvalid;
+    logic [19:0] scan_out;
+
+    dorado_exc dut (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .jtag_tck       (jtag_tck),
+        .jtag_tms       (jtag_tms),
+        .jtag_tdi       (jtag_tdi),
+        .jtag_tdo       (jtag_tdo),
+        .jtag_trst_n    (jtag_trst_n),
+        .s_axil_aclk    (s_axil_aclk),
+        .s_axil_awaddr  (s_axil_awaddr),
+        .s_axil_awvalid (s_axil_awvalid),
+        .s_axil_awready (s_axil_awready),
+        .s_axil_wdata   (s_axil_wdata),
+        .s_axil_wstrb   (s_axil_wstrb),
+        .s_axil_wvalid  (s_axil_wvalid),
+        .s_axil_wready  (s_axil_wready),
+        .s_axil_bresp   (s_axil_bresp),
+        .s_axil_bvalid  (s_axil_bvalid),
+        .s_axil_bready  (s_axil_bready),
+        .s_axil_araddr  (s_axil_araddr),
+        .s_axil_arvalid (s_axil_arvalid),
+        .s_axil_arready (s_axil_arready),
+        .s_axil_rdata   (s_axil_rdata),
+        .s_axil_rresp   (s_axil_rresp),
+        .s_axil_rvalid  (s_axil_rvalid),
+        .s_axil_rready  (s_axil_rready),
+        .s_cell0_tdata  (cell_tdata[0]),
+        .s_cell0_tvalid (cell_tvalid[0]),
+        .s_cell0_tlast  (cell_tlast[0]),
+        .s_cell0_tready (cell_tready[0]),
+        .s_cell1_tdata  (cell_tdata[1]),
+        .s_cell1_tvalid (cell_tvalid[1]),
+        .s_cell1_tlast  (cell_tlast[1]),
+        .s_cell1_tready (cell_tready[1]),
+        .s_cell2_tdata  (cell_tdata[2]),
+        .s_cell2_tvalid (cell_tvalid[2]),
+        .s_cell2_tlast  (cell_tlast[2]),
+        .s_cell2_tready (cell_tready[2]),
+        .s_cell3_tdata  (cell_tdata[3]),
+        .s_cell3_tvalid (cell_tvalid[3]),
+        .s_cell3_tlast  (cell_tlast[3]),
+        .s_cell3_tready (cell_tready[3]),
+        .m_samp_tdata   (m_samp_tdata),
+        .m_samp_tvalid  (m_samp_tvalid),
+        .scan_in        (20'h0),
+        .scan_out       (scan_out),
+        .scan_en        (1'b0),
+        .test_mode      (1'b0)
+    );
+
+    // BENCH PARTS
+    tb_axil_master u_axil (
+        .clk     (clk),
+        .aclk    (s_axil_aclk),
+        .awaddr  (s_axil_awaddr),
+        .awvalid (s_axil_awvalid),
+        .awready (s_axil_awready),
+        .wdata   (s_axil_wdata),
+        .wstrb   (s_axil_wstrb),
+        .wvalid  (s_axil_wvalid),
+        .wready  (s_axil_wready),
+        .bresp   (s_axil_bresp),
+        .bvalid  (s_axil_bvalid),
+        .bready  (s_axil_bready),
+        .araddr  (s_axil_araddr),
+        .arvalid (s_axil_arvalid),
+        .arready (s_axil_arready),
+        .rdata   (s_axil_rdata),
+        .rresp   (s_axil_rresp),
+        .rvalid  (s_axil_rvalid),
+        .rready  (s_axil_rready)
+    );
+
+    tb_jtag_master u_jtag (
+        .tck    (jtag_tck),
+        .trst_n (jtag_trst_n),
+        .tms    (jtag_tms),
+        .tdi    (jtag_tdi),
+        .tdo    (jtag_tdo)
+    );
+
+    tb_cell_source u_source0 (.clk(clk), .cycle(cycle), .tdata(cell_tdata[0]), .tvalid(cell_tvalid[0]),
+                              .tlast(cell_tlast[0]), .tready(cell_tready[0]));
+    tb_cell_source u_source1 (.clk(clk), .cycle(cycle), .tdata(cell_tdata[1]), .tvalid(cell_tvalid[1]),
+                              .tlast(cell_tlast[1]), .tready(cell_tready[1]));
+    tb_cell_source u_source2 (.clk(clk), .cycle(cycle), .tdata(cell_tdata[2]), .tvalid(cell_tvalid[2]),
+                              .tlast(cell_tlast[2]), .tready(cell_tready[2]));
+    tb_cell_source u_source3 (.clk(clk), .cycle(cycle), .tdata(cell_tdata[3]), .tvalid(cell_tvalid[3]),
+                              .tlast(cell_tlast[3]), .tready(cell_tready[3]));
+
+    tb_sample_check u_samples (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .tdata  (m_samp_tdata),
+        .tvalid (m_samp_tvalid)
+    );
+
+    function automatic void fail(input string message);
+        if (errors < 20)
+            $display("BENCH FAIL %s: %s (time %0t, cycle %0d)", test, message, $realtime, cycle);
+        errors++;
+    endfunction
+
+    // PORT CHECKS
+    logic [3:0] enabled = 4'h0;     // enables as last written to CTRL
+    int         stopped_cycles [4] = '{0, 0, 0, 0};
+    bit         released = 1'b0;    // the first reset has been released
+
+    int         reset_cycles = 0;
+
+    always @(negedge clk) begin
+        reset_cycles = rst_n ? 0 : reset_cycles + 1;
+        if (reset_cycles > 2 || (released && !rst_n)) begin
+            if (cell_tready !== 4'h0)
+                fail($sformatf("tready %b in reset", cell_tready));
+            if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0)
+                fail("AXI4-Lite ready high in reset");
+            if (s_axil_aclk !== 1'b0)
+                fail("s_axil_aclk runs in reset");
+        end
+        if (errors + u_axil.errors + u_jtag.errors + u_samples.errors > 100) begin
+            $display("BENCH FAIL %s: stopped after more than 100 errors", test);
+            $finish;
+        end
+        if (released && scan_out !== 20'h0)
+            fail($sformatf("scan_out %05h with test_mode low", scan_out));
+        for (int n = 0; n < 4; n++) begin
+            stopped_cycles[n] = enabled[n] ? 0 : stopped_cycles[n] + 1;
+            if (released && stopped_cycles[n] > 16 && cell_tready[n] !== 1'b0)
+                fail($sformatf("s_cell%0d_tready high while the channel is stopped", n));
+        end
+    end
+
+    // SOURCE HELPERS
+    task automatic source_load(input int n, input string path);
+        case (n)
+            0: u_source0.load(path);
+            1: u_source1.load(path);
+            2: u_source2.load(path);
+            default: u_source3.load(path);
+        endcase
+    endtask
+
+    task automatic source_start(input int n, input int gaps);
+        case (n)
+            0: u_source0.start(gaps);
+            1: u_source1.start(gaps);
+            2: u_source2.start(gaps);
+            default: u_source3.start(gaps);
+        endcase
+    endtask
+
+    task automatic source_stop(input int n);
+        case (n)
+            0: u_source0.stop();
+            1: u_source1.stop();
+            2: u_source2.stop();
+            default: u_source3.stop();
+        endcase
+    endtask
+
+    task automatic source_hold(input int n, input int position, input logic [63:0] deadline);
+        case (n)
+            0: u_source0.hold(position, deadline);
+            1: u_source1.hold(position, deadline);
+            2: u_source2.hold(position, deadline);
+            default: u_source3.hold(position, deadline);
+        endcase
+    endtask
+
+    function automatic bit source_started(input int n);
+        case (n)
+            0: return u_source0.seen_ready;
+            1: return u_source1.seen_ready;
+            2: return u_source2.seen_ready;
+            default: return u_source3.seen_ready;
+        endcase
+    endfunction
+
+    function automatic logic [63:0] source_first_ready(input int n);
+        case (n)
+            0: return u_source0.first_ready;
+            1: return u_source1.first_ready;
+            2: return u_source2.first_ready;
+            default: return u_source3.first_ready;
+        endcase
+    endfunction
+
+    // SCENARIOS
+    // Each entry must agree with tests/cases/NAME.json, from which the
+    // model writes the vectors.
+    typedef struct {
+        logic [3:0]  run;
+        logic [31:0] config_word [4];
+        int          late [4];            // boundary with the next symbol held back, 0 for none
+        int          gaps;                // percent of cycles without tvalid
+    } scenario_t;
+
+    function automatic logic [31:0] config_word(input int constellation, input int guard, input int hierarchy,
+                                                input int rate_hp, input int rate_lp, input int slot);
+        return 32'(constellation) | (32'(guard) << 2) | (32'(hierarchy) << 4) | (32'(rate_hp) << 7)
+             | (32'(rate_lp) << 10) | (32'(slot) << 16);
+    endfunction
+
+    function automatic scenario_t scenario(input string name);
+        scenario_t entry;
+        entry.run = 4'h0;
+        entry.late = '{0, 0, 0, 0};
+        entry.gaps = 0;
+        entry.config_word[0] = config_word(2, 0, 0, 0, 0, 4);
+        entry.config_word[1] = config_word(2, 0, 0, 0, 0, 5);
+        entry.config_word[2] = config_word(2, 0, 0, 0, 0, 1);
+        entry.config_word[3] = config_word(2, 0, 0, 0, 0, 2);
+        case (name)
+            "workload": begin
+                entry.run = 4'hF;
+            end
+            "mixed": begin
+                entry.run = 4'hF;
+                entry.config_word[0] = config_word(0, 3, 1, 2, 3, 4);
+                entry.config_word[1] = config_word(1, 2, 2, 4, 1, 5);
+                entry.config_word[2] = config_word(2, 1, 0, 1, 0, 1);
+                entry.config_word[3] = config_word(0, 0, 3, 0, 4, 2);
+            end
+            "interleave": begin
+                entry.run = 4'h1;
+                entry.config_word[0] = config_word(1, 0, 0, 0, 0, 4);
+            end
+            "backpressure": begin
+                entry.run = 4'hB;
+                entry.gaps = 40;
+                entry.late[0] = 2;
+                entry.config_word[0] = config_word(2, 0, 0, 0, 0, 4);
+                entry.config_word[1] = config_word(0, 0, 0, 0, 0, 4);
+                entry.config_word[3] = config_word(1, 2, 0, 0, 0, 2);
+            end
+            "misalign": begin
+                entry.run = 4'h3;
+                entry.config_word[0] = config_word(1, 0, 0, 0, 0, 4);
+                entry.config_word[1] = config_word(2, 1, 0, 0, 0, 7);
+            end
+            "reset_core": begin
+                entry.run = 4'h5;
+                entry.config_word[0] = config_word(2, 0, 0, 0, 0, 4);
+                entry.config_word[2] = config_word(0, 2, 0, 0, 0, 1);
+            end
+            "reset_tap": begin
+                entry.run = 4'hA;
+                entry.config_word[1] = config_word(1, 0, 0, 0, 0, 5);
+                entry.config_word[3] = config_word(2, 3, 0, 0, 0, 2);
+            end
+            "cfg_change": begin
+                entry.run = 4'h1;
+                entry.config_word[0] = config_word(0, 0, 2, 1, 4, 0);
+            end
+            "cfg_change_next": begin
+                entry.run = 4'h1;
+                entry.config_word[0] = config_word(2, 1, 0, 3, 2, 3);
+            end
+            default: fail($sformatf("no scenario %s", name));
+        endcase
+        return entry;
+    endfunction
+
+    function automatic real symbol_cycles(input logic [31:0] word);
+        return real'(2048 + (64 << word[3:2])) * 721.0 / 64.0;
+    endfunction
+
+    // TRAFFIC PHASES
+    logic [7:0] status_expected [4];
+    scenario_t  current;
+    logic [63:0] armed_cycle;
+
+    task automatic set_enables(input logic [3:0] mask);
+        u_axil.write(CTRL_ADDRESS, {28'h0, mask});
+        enabled = mask;
+    endtask
+
+    task automatic write_config(input scenario_t entry);
+        for (int n = 0; n < 4; n++)
+            u_axil.write(CFG_ADDRESS + 8'(4 * n), entry.config_word[n]);
+    endtask
+
+    task automatic prepare(input string name, input bit write_registers = 1'b1);
+        current = scenario(name);
+        for (int n = 0; n < 4; n++)
+            if (current.run[n])
+                source_load(n, $sformatf("tests/cases/%s/cells%0d.hex", name, n));
+        u_samples.load($sformatf("tests/cases/%s/samples.hex", name));
+        $readmemh($sformatf("tests/cases/%s/status.hex", name), status_expected);
+        if (write_registers)
+            write_config(current);
+    endtask
+
+    // A late symbol is released 1,000 cycles after its boundary, which
+    // leaves it more than 20,000 cycles to be computed by the next one.
+    task automatic release_late(input int n);
+        logic [63:0] deadline;
+        int          boundary = current.late[n];
+        while (!source_started(n))
+            @(negedge clk);
+        deadline = source_first_ready(n) + 64'(int'(real'(boundary) * symbol_cycles(current.config_word[n]))) + 1000;
+        source_hold(n, (boundary - 1) * CELLS_PER_SYMBOL, deadline);
+    endtask
+
+    task automatic launch(input bit compare = 1'b1);
+        for (int n = 0; n < 4; n++) begin
+            source_stop(n);
+            if (current.run[n]) begin
+                source_start(n, current.gaps);
+                if (current.late[n] > 0)
+                    source_hold(n, (current.late[n] - 1) * CELLS_PER_SYMBOL, '1);
+            end
+        end
+        set_enables(current.run);
+        if (compare)
+            u_samples.arm();
+        armed_cycle = cycle;
+        for (int n = 0; n < 4; n++) begin
+            automatic int channel = n;
+            if (current.run[n] && current.late[n] > 0)
+                fork
+                    release_late(channel);
+                join_none
+        end
+    endtask
+
+    task automatic wait_started(input logic [3:0] mask);
+        logic [63:0] limit = cycle + 3000;
+        for (int n = 0; n < 4; n++)
+            while (mask[n] && !source_started(n) && cycle < limit)
+                @(negedge clk);
+        if (cycle >= limit)
+            fail($sformatf("channels %b not started within 3,000 cycles of the enable", mask));
+    endtask
+
+    task automatic check_status(input string name);
+        logic [31:0] status;
+        logic [31:0] expected = {20'h0, current.run, 8'h0};
+        for (int n = 0; n < 4; n++) begin
+            expected[n] = status_expected[n][0];
+            expected[4 + n] = status_expected[n][1];
+        end
+        u_axil.read(STATUS_ADDRESS, status);
+        if (status !== expected)
+            fail($sformatf("%s: STATUS 0x%03h, expected 0x%03h", name, status, expected));
+    endtask
+
+    task automatic complete(input string name);
+        logic [63:0] limit = armed_cycle + 64'(longint'((u_samples.length / 48 + 1) * 103 + 6000));
+        while (!u_samples.done() && cycle < limit)
+            @(negedge clk);
+        if (!u_samples.done())
+            fail($sformatf("%s: %0d samples left to compare at the time limit", name, u_samples.left()));
+        else if (u_samples.mismatches > 0)
+            fail($sformatf("%s: %0d of %0d samples differ from the model", name, u_samples.mismatches,
+                           u_samples.length - u_samples.first_nonzero));
+        else
+            $display("%s: %0d samples match the model, aligned at DUT sample %0d", name,
+                     u_samples.length - u_samples.first_nonzero, u_samples.offset);
+        check_status(name);
+        u_axil.write(STATUS_ADDRESS, 32'h0000_00FF);
+    endtask
+
+    task automatic stop_all();
+        set_enables(4'h0);
+        for (int n = 0; n < 4; n++)
+            source_stop(n);
+    endtask
+
+    // RESETS
+    task automatic core_reset_assert();
+        @(posedge clk);
+        #(period_ns / 4.0);
+        rst_n = 1'b0;
+        enabled = 4'h0;
+    endtask
+
+    task automatic core_reset_release();
+        @(posedge clk);
+        #(period_ns / 4.0);
+        rst_n = 1'b1;
+    endtask
+
+    task automatic core_reset_pulse(input int length);
+        core_reset_assert();
+        repeat (length)
+            @(posedge clk);
+        core_reset_release();
+    endtask
+
+    task automatic tap_status(output logic [21:0] status, input bit select = 1'b1);
+        logic [63:0] captured;
+        if (select)
+            u_jtag.load(MBIST_STATUS);
+        u_jtag.dr_scan(22, '1, captured);
+        status = captured[21:0];
+    endtask
+
+    task automatic tap_control(input logic [4:0] value, output logic [4:0] captured);
+        logic [63:0] scan;
+        u_jtag.load(MBIST_CTRL);
+        u_jtag.dr_scan(5, 64'(value), scan);
+        captured = scan[4:0];
+    endtask
+
+    task automatic tap_idcode(input string where);
+        logic [63:0] captured;
+        u_jtag.dr_scan(32, '0, captured);
+        if (captured[31:0] !== IDCODE_VALUE)
+            fail($sformatf("%s: IDCODE read 0x%08h", where, captured[31:0]));
+    endtask
+
+    // RUNS
+    task automatic run_traffic(input string name);
+        prepare(name);
+        launch();
+        complete(name);
+        stop_all();
+    endtask
+
+    task automatic run_workload();
+        int          count = 0;
+        int          frames = 200;
+        real         rate;
+        prepare("workload");
+        launch();
+        while (!u_samples.comparing() && !u_samples.done())
+            @(negedge clk);
+        repeat (frames * 103) begin
+            @(negedge clk);
+            count += int'(m_samp_tvalid);
+        end
+        rate = real'(count) / (real'(frames * 103) * period_ns) * 1000.0;
+        $display("FIGURE out_msps %0.4f", rate);
+        complete("workload");
+        stop_all();
+    endtask
+
+    task automatic run_mbist();
+        logic [21:0] status;
+        logic [4:0]  captured;
+        logic [31:0] result;
+        logic [63:0] start;
+        logic [63:0] stop;
+        u_jtag.reset_logic();
+        tap_idcode("mbist");
+        start = cycle;
+        tap_control(5'b11111, captured);
+        u_jtag.load(MBIST_STATUS);
+        do
+            tap_status(status, 1'b0);
+        while (!status[0] && cycle - start < 2 * MBIST_LIMIT);
+        stop = cycle;
+        $display("FIGURE mbist_cycles %0d", stop - start);
+        if (!status[0])
+            fail($sformatf("MBIST not done after %0d cycles", stop - start));
+        if (status[21:1] !== 21'h0)
+            fail($sformatf("MBIST fail bits %05h, any %b", status[21:2], status[1]));
+        if (stop - start >= 64'(MBIST_LIMIT))
+            fail($sformatf("MBIST took %0d cycles", stop - start));
+        u_axil.read(MBIST_RESULT_ADDRESS, result);
+        if (result !== {1'b1, 31'h0})
+            fail($sformatf("MBIST_RESULT 0x%08h, expected 0x80000000", result));
+    endtask
+
+    task automatic run_reset_core();
+        logic [1:0]  write_response;
+        logic [1:0]  read_response;
+        logic [31:0] data;
+        logic [21:0] status;
+        logic [4:0]  captured;
+        logic [63:0] deadline;
+
+        // Traffic, then a core reset with a request waiting on every port
+        prepare("reset_core");
+        launch(1'b0);
+        wait_started(current.run);
+        deadline = source_first_ready(0) + 64'(int'(symbol_cycles(current.config_word[0]))) + 3000;
+        while (cycle < deadline)
+            @(negedge clk);
+        core_reset_assert();
+        u_axil.strict = 1'b0;
+        fork
+            u_axil.write_now(CFG_ADDRESS + 8'h4, 32'h0003_0A55, 4'hF, 0, 0, write_response);
+            u_axil.read_now(ID_ADDRESS, 0, data, read_response);
+            begin
+                repeat (20)
+                    @(posedge clk);
+                core_reset_release();
+            end
+        join
+        u_axil.strict = 1'b1;
+        if (write_response !== OKAY || read_response !== OKAY || data !== ID_VALUE)
+            fail($sformatf("first access after reset: bresp %b, rresp %b, ID 0x%08h", write_response,
+                           read_response, data));
+        u_axil.read_check(CFG_ADDRESS + 8'h4, 32'h0003_0A55);
+        u_axil.read_check(CTRL_ADDRESS, 32'h0);
+        u_axil.read_check(STATUS_ADDRESS, 32'h0);
+        u_axil.read_check(CFG_ADDRESS, config_word(2, 0, 0, 0, 0, 4));
+
+        // A core reset aborts a running MBIST and clears its control register
+        for (int n = 0; n < 4; n++)
+            source_stop(n);
+        u_jtag.reset_logic();
+        tap_control(5'b11111, captured);
+        repeat (3000)
+            @(posedge clk);
+        core_reset_pulse(20);
+        tap_status(status);
+        if (status !== 22'h0)
+            fail($sformatf("MBIST status 0x%06h after a core reset in the test", status));
+        tap_control(5'b00000, captured);
+        if (captured !== 5'b00000)
+            fail($sformatf("MBIST control %b after a core reset", captured));
+        u_axil.read_check(MBIST_RESULT_ADDRESS, 32'h0);
+
+        // Fresh traffic against the model shows that the banks were left alone
+        prepare("reset_core");
+        launch();
+        complete("reset_core");
+        tap_status(status);
+        if (status[0] !== 1'b0)
+            fail("MBIST ran after the core reset");
+        stop_all();
+    endtask
+
+    task automatic run_reset_tap();
+        logic [4:0]  captured;
+        logic [63:0] scan;
+        logic [63:0] deadline;
+        logic        unused;
+
+        prepare("reset_tap");
+        launch();
+        u_jtag.reset_logic();
+        tap_control(5'b11110, captured);
+        wait_started(current.run);
+        deadline = source_first_ready(1) + 64'(int'(symbol_cycles(current.config_word[1]))) + 5000;
+        while (cycle < deadline)
+            @(negedge clk);
+
+        // TRST in the middle of a BYPASS shift
+        u_jtag.load(BYPASS);
+        u_jtag.move(1'b1);
+        u_jtag.move(1'b0);
+        u_jtag.move(1'b0);
+        repeat (5)
+            u_jtag.step(1'b0, 1'b1, unused);
+        @(negedge jtag_tck);
+        #7.0;
+        jtag_trst_n = 1'b0;
+        u_jtag.set_mode(1'b0);
+        repeat (3)
+            @(negedge jtag_tck);
+        #12.5;
+        jtag_trst_n = 1'b1;
+
+        // The first rising edge after TRST takes TMS low into Run-Test/Idle and starts the scan
+        u_jtag.dr_scan(32, '0, scan);
+        if (scan[31:0] !== IDCODE_VALUE)
+            fail($sformatf("first scan after TRST read 0x%08h, expected IDCODE", scan[31:0]));
+        tap_control(5'b00000, captured);
+        if (captured !== 5'b00000)
+            fail($sformatf("MBIST control %b after TRST", captured));
+        complete("reset_tap");
+        stop_all();
+    endtask
+
+    task automatic run_cfg_change();
+        scenario_t next = scenario("cfg_change_next");
+        prepare("cfg_change");
+        launch();
+        wait_started(current.run);
+        u_axil.write(CFG_ADDRESS, next.config_word[0]);
+        u_axil.read_check(CFG_ADDRESS, next.config_word[0]);
+        complete("cfg_change");
+        stop_all();
+        repeat (200)
+            @(posedge clk);
+
+        // The register already holds the new setting, so it is not written again
+        prepare("cfg_change_next", 1'b0);
+        launch();
+        complete("cfg_change_next");
+        stop_all();
+    endtask
+
+    task automatic run_axil();
+        logic [31:0] data;
+        logic [31:0] old_value;
+        logic [1:0]  write_response;
+        logic [1:0]  read_response;
+        logic [7:0]  unmapped [6] = '{8'h0C, 8'h24, 8'h28, 8'h40, 8'h80, 8'hFC};
+        int          outcome [33];
+        int          first_set;
+        bit          ordered;
+
+        // Reset values
+        u_axil.read_check(ID_ADDRESS, ID_VALUE);
+        u_axil.read_check(CTRL_ADDRESS, 32'h0);
+        u_axil.read_check(STATUS_ADDRESS, 32'h0);
+        u_axil.read_check(CFG_ADDRESS + 8'h0, 32'h0004_0002);
+        u_axil.read_check(CFG_ADDRESS + 8'h4, 32'h0005_0002);
+        u_axil.read_check(CFG_ADDRESS + 8'h8, 32'h0001_0002);
+        u_axil.read_check(CFG_ADDRESS + 8'hC, 32'h0002_0002);
+        u_axil.read_check(MBIST_RESULT_ADDRESS, 32'h0);
+
+        // Read and write, reserved bits and read-only registers
+        for (int n = 0; n < 4; n++) begin
+            u_axil.write(CFG_ADDRESS + 8'(4 * n), 32'hFFFF_FFFF);
+            u_axil.read_check(CFG_ADDRESS + 8'(4 * n), CFG_MASK);
+            u_axil.write(CFG_ADDRESS + 8'(4 * n), 32'h0);
+            u_axil.read_check(CFG_ADDRESS + 8'(4 * n), 32'h0);
+            u_axil.write(CFG_ADDRESS + 8'(4 * n), 32'h0005_1555 ^ 32'(n));
+            u_axil.read_check(CFG_ADDRESS + 8'(4 * n), 32'h0005_1555 ^ 32'(n));
+        end
+        u_axil.write(ID_ADDRESS, 32'h0);
+        u_axil.read_check(ID_ADDRESS, ID_VALUE);
+        u_axil.write(MBIST_RESULT_ADDRESS, 32'hFFFF_FFFF);
+        u_axil.read_check(MBIST_RESULT_ADDRESS, 32'h0);
+        u_axil.write(STATUS_ADDRESS, 32'hFFFF_FFFF);
+        u_axil.read_check(STATUS_ADDRESS, 32'h0);
+
+        // Bits 1:0 of the address are ignored
+        u_axil.write(CFG_ADDRESS + 8'h3, 32'h0000_0001);
+        u_axil.read_check(CFG_ADDRESS + 8'h2, 32'h0000_0001);
+        u_axil.read_check(ID_ADDRESS + 8'h1, ID_VALUE);
+
+        // Byte strobes
+        u_axil.write(CFG_ADDRESS + 8'h8, 32'h0001_0002);
+        u_axil.write(CFG_ADDRESS + 8'h8, 32'hFFFF_FFFF, 4'b0001);
+        u_axil.read_check(CFG_ADDRESS + 8'h8, 32'h0001_00FF);
+        u_axil.write(CFG_ADDRESS + 8'h8, 32'hFFFF_FFFF, 4'b0010);
+        u_axil.read_check(CFG_ADDRESS + 8'h8, 32'h0001_1FFF);
+        u_axil.write(CFG_ADDRESS + 8'h8, 32'h0000_0000, 4'b1001);
+        u_axil.read_check(CFG_ADDRESS + 8'h8, 32'h0001_1F00);
+        u_axil.write(CFG_ADDRESS + 8'h8, 32'hFFFF_FFFF, 4'b0100);
+        u_axil.read_check(CFG_ADDRESS + 8'h8, 32'h0007_1F00);
+        u_axil.write(CFG_ADDRESS + 8'h8, 32'hFFFF_FFFF, 4'b0000);
+        u_axil.read_check(CFG_ADDRESS + 8'h8, 32'h0007_1F00);
+        u_axil.write(CTRL_ADDRESS, 32'hFFFF_FFFF, 4'b1110);
+        u_axil.read_check(CTRL_ADDRESS, 32'h0);
+
+        // Unmapped addresses
+        for (int i = 0; i < 6; i++) begin
+            u_axil.write(unmapped[i], 32'hFFFF_FFFF, 4'hF, SLVERR);
+            u_axil.read(unmapped[i], data, SLVERR);
+        end
+        u_axil.read_check(CTRL_ADDRESS, 32'h0);
+
+        // Address before data, data before address, slow response ready
+        u_axil.tick();
+        u_axil.write_now(CFG_ADDRESS + 8'h4, 32'h0000_0123, 4'hF, 0, 3, write_response);
+        u_axil.tick();
+        u_axil.write_now(CFG_ADDRESS + 8'hC, 32'h0000_0456, 4'hF, 4, 0, write_response);
+        u_axil.response_delay = 3;
+        u_axil.tick();
+        u_axil.read_now(CFG_ADDRESS + 8'h4, 2, data, read_response);
+        u_axil.response_delay = 0;
+        if (data !== 32'h0000_0123)
+            fail($sformatf("CFG_CH1 0x%08h after a write with its data late", data));
+        u_axil.read_check(CFG_ADDRESS + 8'hC, 32'h0000_0456);
+
+        // A read and a write taken together: the read returns the old value
+        u_axil.read(CFG_ADDRESS + 8'hC, old_value);
+        u_axil.tick();
+        fork
+            u_axil.write_now(CFG_ADDRESS + 8'hC, 32'h0000_0789, 4'hF, 0, 0, write_response);
+            u_axil.read_now(CFG_ADDRESS + 8'hC, 0, data, read_response);
+        join
+        if (u_axil.aw_taken != u_axil.ar_taken)
+            fail($sformatf("simultaneous read and write taken on edges %0d and %0d", u_axil.ar_taken,
+                           u_axil.aw_taken));
+        if (data !== old_value || write_response !== OKAY || read_response !== OKAY)
+            fail($sformatf("simultaneous read returned 0x%08h, expected 0x%08h", data, old_value));
+        u_axil.read_check(CFG_ADDRESS + 8'hC, 32'h0000_0789);
+
+        // Enable and running bits
+        u_source0.clear();
+        u_source0.start(0);
+        set_enables(4'h1);
+        wait_started(4'h1);
+        repeat (20)
+            @(posedge clk);
+        u_axil.read_check(STATUS_ADDRESS, 32'h0000_0100);
+        u_axil.read_check(CTRL_ADDRESS, 32'h0000_0001);
+
+        // Cell error and write-1-to-clear
+        u_source0.load_single(9'h100);
+        u_source0.start(0);
+        repeat (60)
+            @(posedge clk);
+        u_axil.read_check(STATUS_ADDRESS, 32'h0000_0110);
+        u_axil.write(STATUS_ADDRESS, 32'h0000_FF0F);
+        u_axil.read_check(STATUS_ADDRESS, 32'h0000_0110);
+        u_axil.write(STATUS_ADDRESS, 32'h0000_0010);
+        u_axil.read_check(STATUS_ADDRESS, 32'h0000_0100);
+
+        // Event sweep across a write-1-to-clear. The write is raised 16 AXI
+        // cycles on and taken 4 core cycles after that, and a cell offered
+        // at cycle c is taken on edge c + 1.
+        for (int delay = -24; delay <= 8; delay++) begin
+            logic [63:0] taken;
+            u_axil.tick();
+            taken = cycle + 36;
+            u_source0.load_single(9'h100);
+            u_source0.start(0);
+            u_source0.hold(0, 64'(longint'(taken) + longint'(delay) - 1));
+            u_axil.write_now(STATUS_ADDRESS, 32'h0000_0010, 4'hF, 16, 16, write_response);
+            repeat (60)
+                @(posedge clk);
+            u_axil.read(STATUS_ADDRESS, data);
+            outcome[delay + 24] = int'(data[4]);
+            u_axil.write(STATUS_ADDRESS, 32'h0000_0010);
+            u_axil.read_check(STATUS_ADDRESS, 32'h0000_0100);
+        end
+        first_set = -1;
+        ordered = 1'b1;
+        for (int i = 0; i < 33; i++) begin
+            if (outcome[i] == 1 && first_set < 0)
+                first_set = i;
+            if (outcome[i] == 0 && first_set >= 0)
+                ordered = 1'b0;
+        end
+        if (!ordered || first_set <= 0)
+            fail($sformatf("cell error against write-1-to-clear, outcome by delay from -24: %p", outcome));
+        else
+            $display("axil: cell errors from %0d cycles after the clear survive it", first_set - 24);
+
+        stop_all();
+        repeat (20)
+            @(posedge clk);
+        u_axil.read_check(STATUS_ADDRESS, 32'h0000_0000, 32'h0000_0F00);
+    endtask
+
+    task automatic run_tap();
+        logic [3:0]  captured_ir;
+        logic [63:0] scan;
+        logic [4:0]  captured;
+        logic [21:0] status;
+        logic [3:0]  unused_codes [11] = '{4'b0000, 4'b0010, 4'b0011, 4'b0100, 4'b0101, 4'b0110, 4'b0111,
+                                          4'b1010, 4'b1011, 4'b1100, 4'b1110};
+
+        // IDCODE is selected after TRST
+        u_jtag.move(1'b0);
+        tap_idcode("after TRST");
+
+        // Instruction register capture
+        u_jtag.ir_scan(IDCODE, captured_ir);
+        if (captured_ir !== 4'b0001)
+            fail($sformatf("IR captured %b", captured_ir));
+        tap_idcode("IDCODE loaded");
+
+        // BYPASS and the unused codes give a one-bit delay
+        for (int i = -1; i < 11; i++) begin
+            logic [3:0] code = (i < 0) ? BYPASS : unused_codes[i];
+            u_jtag.load(code);
+            u_jtag.dr_scan(17, 64'h0_B5C3, scan);
+            if (scan[16:0] !== {16'hB5C3, 1'b0})
+                fail($sformatf("code %b: scan out %05h, expected a one-bit delay", code, scan[16:0]));
+        end
+
+        // MBIST control captures its own value, status ignores what is shifted in
+        tap_control(5'b10110, captured);
+        if (captured !== 5'b00000)
+            fail($sformatf("MBIST control reset value %b", captured));
+        tap_control(5'b00000, captured);
+        if (captured !== 5'b10110)
+            fail($sformatf("MBIST control captured %b, expected 10110", captured));
+        tap_status(status);
+        tap_status(status);
+        if (status !== 22'h0)
+            fail($sformatf("MBIST status 0x%06h with no test run", status));
+
+        // Test-Logic-Reset through TMS selects IDCODE again
+        u_jtag.load(BYPASS);
+        u_jtag.reset_logic();
+        tap_idcode("after TMS reset");
+    endtask
+
+    // MAIN
+    initial begin
+        real limit_cycles;
+        #1;
+        case (test)
+            "axil", "tap": limit_cycles = 40000.0;
+            "mbist":       limit_cycles = 120000.0;
+            default:       limit_cycles = 200000.0;
+        endcase
+        #(limit_cycles * period_ns);
+        fail($sformatf("watchdog after %0.0f cycles", limit_cycles));
+        $display("BENCH FAIL %s: %0d errors", test, errors + u_axil.errors + u_jtag.errors + u_samples.errors);
+        $finish;
+    end
+
+    initial begin
+        int total;
+        repeat (10)
+            @(posedge clk);
+        core_reset_release();
+        @(negedge jtag_tck);
+        #12.5;
+        jtag_trst_n = 1'b1;
+        u_jtag.checking = 1'b1;
+        released = 1'b1;
+        repeat (20)
+            @(posedge clk);
+
+        case (test)
+            "workload":     run_workload();
+            "mbist":        run_mbist();
+            "mixed":        run_traffic("mixed");
+            "interleave":   run_traffic("interleave");
+            "backpressure": run_traffic("backpressure");
+            "misalign":     run_traffic("misalign");
+            "reset_core":   run_reset_core();
+            "reset_tap":    run_reset_tap();
+            "cfg_change":   run_cfg_change();
+            "axil":         run_axil();
+            "tap":          run_tap();
+            default:        fail($sformatf("unknown test %s", test));
+        endcase
+
+        total = errors + u_axil.errors + u_jtag.errors + u_samples.errors;
+        if (total == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL %s: %0d errors", test, total);
+        $finish;
+    end
+
+endmodule
