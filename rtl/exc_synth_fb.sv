@@ -17,7 +17,7 @@ module exc_synth_fb (
   localparam int INDEX_WIDTH = $clog2(3 * DEPTH);
   localparam int V_WIDTH = 19;
   localparam int TOTAL_WIDTH = V_WIDTH + 20;
-  localparam int OUTPUT_LATENCY = 6;
+  localparam int OUTPUT_LATENCY = 7;
 
   // SAMPLE PHASE
   // n mod 6 of the sample whose strobe is in this cycle. Frames start on
@@ -97,9 +97,9 @@ module exc_synth_fb (
   end
 
   // TRANSFORM, WEIGHTED SUMS
-  // Channel n enters branch p with T[(slot p) mod 6]. C and S take only the
-  // values 0, 1 and 2 times 16384 and 0 and 1 times 28378, so the products
-  // per channel are shifts and sign changes.
+  // Channel n enters branch p with T[(slot p) mod 6]. C is 16384 or 32768
+  // and S is 0 or 28378, each with a sign, so the sums per channel need only
+  // shifts and sign changes.
   logic [3:0][2:0]    channel_index;
   logic signed [19:0] next_cos_re;
   logic signed [19:0] next_cos_im;
@@ -254,42 +254,64 @@ module exc_synth_fb (
     end
   end
 
+  // LANE VALUES
+  logic signed [V_WIDTH-1:0] lane_value [DEPTH];
+  logic                      lane_valid;
+  logic                      lane_im;
+  logic [1:0]                lane_offset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int t = 0; t < DEPTH; t++) begin
+        lane_value[t] <= '0;
+      end
+      lane_valid <= 1'b0;
+      lane_im <= 1'b0;
+      lane_offset <= '0;
+    end else begin
+      for (int t = 0; t < DEPTH; t++) begin
+        if (read_odd) begin
+          lane_value[t] <= read_im ? chain_b_im[3 * t] : chain_b_re[3 * t];
+        end else begin
+          lane_value[t] <= read_im ? chain_a_im[3 * t] : chain_a_re[3 * t];
+        end
+      end
+      lane_valid <= read_valid;
+      lane_im <= read_im;
+      lane_offset <= read_offset;
+    end
+  end
+
   // DOT PRODUCT
-  // sum over t of g[i + 3t] V(r - t). Every coefficient is recoded at
+  // The sum over t of g[i + 3t] V(r - t). Every coefficient is recoded at
   // elaboration into eight radix-4 Booth digits for each of the three i, so
   // a lane adds at most eight rows of 0, V or 2V, inverted when the digit is
   // negative. Each row has its top bit flipped, which adds 2^20 and makes it
   // unsigned. Those offsets, the +1 of every inverted row and the rounding
-  // constant are added once per sample in the second stage. Digits 0 to 3
-  // and 4 to 7 form two partial sums, each one carry-save tree and one adder.
+  // constant are added once per sample in the last stage. The rows are cut
+  // into partial sums of four lanes by four digits, each one carry-save tree
+  // and one adder.
   localparam int ROW_WIDTH = V_WIDTH + 2;
-  localparam int SLICE_WIDTH = ROW_WIDTH + 6 + $clog2(4 * DEPTH);
+  localparam int GROUPS = (DEPTH + 3) / 4;
+  localparam int PARTIAL_WIDTH = ROW_WIDTH + 6 + 4;
 
-  logic signed [V_WIDTH-1:0] lane_value [DEPTH];
-  logic [SLICE_WIDTH-1:0]    next_slice [2];
-  logic [SLICE_WIDTH-1:0]    slice_sum [2];
-  logic                      slice_valid;
-  logic                      slice_im;
-  logic [1:0]                slice_offset;
-
-  always_comb begin
-    for (int t = 0; t < DEPTH; t++) begin
-      if (read_odd) begin
-        lane_value[t] = read_im ? chain_b_im[3 * t] : chain_b_re[3 * t];
-      end else begin
-        lane_value[t] = read_im ? chain_a_im[3 * t] : chain_a_re[3 * t];
-      end
-    end
-  end
+  logic [PARTIAL_WIDTH-1:0] next_partial [GROUPS][2];
+  logic [PARTIAL_WIDTH-1:0] partial_sum [GROUPS][2];
+  logic                     partial_valid;
+  logic                     partial_im;
+  logic [1:0]               partial_offset;
 
   always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      next_slice[h] = '0;
-      for (int t = 0; t < DEPTH; t++) begin
-        for (int k = 4 * h; k < 4 * h + 4; k++) begin
-          if (digit_used(t, k)) begin
-            next_slice[h] += SLICE_WIDTH'(booth_row(lane_value[t], booth_digit(INDEX_WIDTH'(3 * t) + INDEX_WIDTH'(read_offset), k)))
-                             << (2 * (k - 4 * h));
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int h = 0; h < 2; h++) begin
+        next_partial[g][h] = '0;
+        for (int t = 4 * g; t < 4 * g + 4 && t < DEPTH; t++) begin
+          for (int k = 4 * h; k < 4 * h + 4; k++) begin
+            if (digit_used(t, k)) begin
+              next_partial[g][h] += PARTIAL_WIDTH'(booth_row(lane_value[t],
+                                      booth_digit(INDEX_WIDTH'(3 * t) + INDEX_WIDTH'(lane_offset), k)))
+                                    << (2 * (k - 4 * h));
+            end
           end
         end
       end
@@ -298,17 +320,21 @@ module exc_synth_fb (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slice_sum[0] <= '0;
-      slice_sum[1] <= '0;
-      slice_valid <= 1'b0;
-      slice_im <= 1'b0;
-      slice_offset <= '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        partial_sum[g][0] <= '0;
+        partial_sum[g][1] <= '0;
+      end
+      partial_valid <= 1'b0;
+      partial_im <= 1'b0;
+      partial_offset <= '0;
     end else begin
-      slice_sum[0] <= next_slice[0];
-      slice_sum[1] <= next_slice[1];
-      slice_valid <= read_valid;
-      slice_im <= read_im;
-      slice_offset <= read_offset;
+      for (int g = 0; g < GROUPS; g++) begin
+        partial_sum[g][0] <= next_partial[g][0];
+        partial_sum[g][1] <= next_partial[g][1];
+      end
+      partial_valid <= lane_valid;
+      partial_im <= lane_im;
+      partial_offset <= lane_offset;
     end
   end
 
@@ -321,12 +347,19 @@ module exc_synth_fb (
     row_constant(2)
   };
 
-  logic [TOTAL_WIDTH-1:0]        total;
-  logic [15:0]                   rounded;
-  logic [15:0]                   real_hold;
-  logic [OUTPUT_LATENCY-2:0]     strobe_delay;
+  logic [TOTAL_WIDTH-1:0]    total;
+  logic [15:0]               rounded;
+  logic [15:0]               real_hold;
+  logic [OUTPUT_LATENCY-2:0] strobe_delay;
 
-  assign total = ROW_CONSTANT[slice_offset] + TOTAL_WIDTH'(slice_sum[0]) + (TOTAL_WIDTH'(slice_sum[1]) << 8);
+  always_comb begin
+    total = ROW_CONSTANT[partial_offset];
+    for (int g = 0; g < GROUPS; g++) begin
+      total += TOTAL_WIDTH'(partial_sum[g][0]);
+      total += TOTAL_WIDTH'(partial_sum[g][1]) << 8;
+    end
+  end
+
   assign rounded = saturate((TOTAL_WIDTH-15)'(total >> 15));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -336,10 +369,10 @@ module exc_synth_fb (
       m_samp_tvalid <= 1'b0;
       strobe_delay <= '0;
     end else begin
-      if (slice_valid && !slice_im) begin
+      if (partial_valid && !partial_im) begin
         real_hold <= rounded;
       end
-      if (slice_valid && slice_im) begin
+      if (partial_valid && partial_im) begin
         m_samp_tdata <= {real_hold, rounded};
       end
       strobe_delay <= {strobe_delay[OUTPUT_LATENCY-3:0], sample_strobe};
