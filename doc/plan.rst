@@ -824,7 +824,9 @@ Scan
 - Scan uses ``sg13g2_sdfrbp_1`` flops, stitched in placement order.
 - Each partition has four chains (``scan_in[3:0]``, ``scan_out[3:0]``), each
   ending in a lockup latch (``sg13g2_dllrq_1``) before its ``scan_out``.
-- The top has four chains on scan bits 16 to 19. A lockup latch goes where a
+- The top has six chains on scan bits 16 to 21, so that its 2,629 scanned
+  flops form chains of about 438, within 10% of the partitions' 419. A
+  lockup latch goes where a
   chain passes between registers of ``clk_core`` and ``clk_axi``. The two are
   one clock in test mode but leave the tree on different branches.
 - TAP registers and the clock divider are not scanned. No chain ends on the

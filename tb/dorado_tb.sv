@@ -77,7 +77,7 @@ module dorado_tb;
     logic [3:0]  cell_tready;
     logic [31:0] m_samp_tdata;
     logic        m_samp_tvalid;
-    logic [19:0] scan_out;
+    logic [21:0] scan_out;
 
     dorado_exc dut (
         .clk            (clk),
@@ -123,7 +123,7 @@ module dorado_tb;
         .s_cell3_tready (cell_tready[3]),
         .m_samp_tdata   (m_samp_tdata),
         .m_samp_tvalid  (m_samp_tvalid),
-        .scan_in        (20'h0),
+        .scan_in        (22'h0),
         .scan_out       (scan_out),
         .scan_en        (1'b0),
         .test_mode      (1'b0)
@@ -203,8 +203,8 @@ module dorado_tb;
             $display("BENCH FAIL %s: stopped after more than 100 errors", test);
             $finish;
         end
-        if (released && scan_out !== 20'h0)
-            fail($sformatf("scan_out %05h with test_mode low", scan_out));
+        if (released && scan_out !== 22'h0)
+            fail($sformatf("scan_out %06h with test_mode low", scan_out));
         for (int n = 0; n < 4; n++) begin
             stopped_cycles[n] = enabled[n] ? 0 : stopped_cycles[n] + 1;
             if (released && stopped_cycles[n] > 16 && cell_tready[n] !== 1'b0)

@@ -64,7 +64,7 @@ module tb_cell_source (
         armed = 1'b0;
     endtask
 
-    // Cell number position waits deadline the given cycle
+    // The cell at position is not offered before the deadline cycle
     task automatic hold(input int position, input logic [63:0] deadline);
         hold_index = position;
         hold_until = deadline;

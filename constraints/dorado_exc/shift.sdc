@@ -1,0 +1,9 @@
+set core_period 40.0
+source constraints/dorado_exc/clocks.sdc
+
+# MODE
+# Scan shift at the tester clock.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/dorado_exc/tester_ports.sdc
