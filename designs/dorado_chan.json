@@ -59,7 +59,17 @@
     "seconds": 40,
     "instance": "dut.u_chan0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mbist",
+      "+test=mixed",
+      "+test=interleave",
+      "+test=reset_core",
+      "+test=reset_tap",
+      "+test=backpressure",
+      "+test=misalign",
+      "+test=axil",
+      "+test=tap",
+      "+test=cfg_change"
     ]
   },
   "spec": "doc/plan.rst",

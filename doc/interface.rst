@@ -347,9 +347,10 @@ block. No port accepts a transfer while the logic behind it is in reset:
 
 First accesses after reset:
 
-- AXI4-Lite. The first ``s_axil_aclk`` edge after reset is clean. A request
-  presented on the first rising edge of ``s_axil_aclk`` after the core's
-  synchronized reset is released is accepted as any other.
+- AXI4-Lite. The first ``s_axil_aclk`` edge after reset is clean. The
+  register file leaves reset on the second rising edge of ``s_axil_aclk``, so
+  a request presented from the first edge on is held by its handshake and
+  accepted within three ``s_axil_aclk`` cycles, with its normal response.
 - Cell streams. ``tready`` rises once the channel is started.
 - TAP. After ``jtag_trst_n`` the TAP is in Test-Logic-Reset with IDCODE
   selected, and the first TCK edge with TMS low moves it to Run-Test/Idle.
@@ -415,7 +416,10 @@ is set must hold the element's value, and any other byte its inverse. The
 reads of the byte-mask check therefore carry the cumulative masks 0001, 0011,
 0111 and 1111, and every March read carries 1111. Every
 macro holds new data afterwards, so channels must be stopped before a test
-and started again after it.
+and started again after it. The macros allow no access in the cycle before
+or after their BIST enable changes, so the controller holds the enable for
+one idle cycle before the first operation and after the last, and after an
+abort.
 
 Partition ports
 ---------------

@@ -22,6 +22,7 @@ module dorado_tb;
     localparam logic [31:0] IDCODE_VALUE = 32'h0D0E_0001;
 
     localparam int MBIST_LIMIT = 50000;
+    localparam int MARCH_OPERATIONS = 2 * 10 * 1024;
     localparam int CELLS_PER_SYMBOL = 1512;
 
     // CLOCKS AND RESETS
@@ -222,12 +223,12 @@ module dorado_tb;
         endcase
     endtask
 
-    task automatic source_start(input int n, input int gaps);
+    task automatic source_start(input int n, input int gaps, input logic [7:0] junk);
         case (n)
-            0: u_source0.start(gaps);
-            1: u_source1.start(gaps);
-            2: u_source2.start(gaps);
-            default: u_source3.start(gaps);
+            0: u_source0.start(gaps, junk);
+            1: u_source1.start(gaps, junk);
+            2: u_source2.start(gaps, junk);
+            default: u_source3.start(gaps, junk);
         endcase
     endtask
 
@@ -336,11 +337,15 @@ module dorado_tb;
             end
             "cfg_change_next": begin
                 entry.run = 4'h1;
-                entry.config_word[0] = config_word(2, 1, 0, 3, 2, 3);
+                entry.config_word[0] = config_word(3, 1, 0, 3, 2, 3);
             end
             default: fail($sformatf("no scenario %s", name));
         endcase
         return entry;
+    endfunction
+
+    function automatic int bits_per_cell(input logic [31:0] word);
+        return (word[1:0] == 2'd0) ? 2 : (word[1:0] == 2'd1) ? 4 : 6;
     endfunction
 
     function automatic real symbol_cycles(input logic [31:0] word);
@@ -388,7 +393,7 @@ module dorado_tb;
         for (int n = 0; n < 4; n++) begin
             source_stop(n);
             if (current.run[n]) begin
-                source_start(n, current.gaps);
+                source_start(n, current.gaps, 8'hFF << bits_per_cell(current.config_word[n]));
                 if (current.late[n] > 0)
                     source_hold(n, (current.late[n] - 1) * CELLS_PER_SYMBOL, '1);
             end
@@ -493,11 +498,30 @@ module dorado_tb;
     endtask
 
     // RUNS
+    task automatic expect_silence(input string what, input int settle, input int length);
+        int nonzero = 0;
+        repeat (settle)
+            @(negedge clk);
+        repeat (length) begin
+            @(negedge clk);
+            if (m_samp_tvalid && m_samp_tdata != 32'h0)
+                nonzero++;
+        end
+        if (nonzero > 0)
+            fail($sformatf("%0d nonzero samples %s", nonzero, what));
+    endtask
+
+    // A stopped channel contributes zero, and a restarted one plays zeros
+    // for its first symbol period, with nothing left from the last run.
     task automatic run_traffic(input string name);
         prepare(name);
         launch();
         complete(name);
         stop_all();
+        expect_silence("after every channel was stopped", 600, 1500);
+        set_enables(current.run);
+        expect_silence("in the first symbol period after a restart", 0, 4500);
+        set_enables(4'h0);
     endtask
 
     task automatic run_workload();
@@ -538,6 +562,9 @@ module dorado_tb;
             fail($sformatf("MBIST not done after %0d cycles", stop - start));
         if (status[21:1] !== 21'h0)
             fail($sformatf("MBIST fail bits %05h, any %b", status[21:2], status[1]));
+        if (stop - start < 64'(MARCH_OPERATIONS))
+            fail($sformatf("MBIST done after %0d cycles, fewer than the %0d operations of March C- on two backgrounds",
+                           stop - start, MARCH_OPERATIONS));
         if (stop - start >= 64'(MBIST_LIMIT))
             fail($sformatf("MBIST took %0d cycles", stop - start));
         u_axil.read(MBIST_RESULT_ADDRESS, result);
@@ -854,6 +881,64 @@ module dorado_tb;
         if (status !== 22'h0)
             fail($sformatf("MBIST status 0x%06h with no test run", status));
 
+        // Pause states in the middle of both scans
+        u_jtag.move(1'b1);
+        u_jtag.move(1'b1);
+        u_jtag.move(1'b0);
+        u_jtag.move(1'b0);
+        for (int i = 0; i < 4; i++) begin
+            u_jtag.step(i == 1 || i == 3, BYPASS[i], captured_ir[i]);
+            if (i == 1) begin
+                u_jtag.move(1'b0);
+                u_jtag.move(1'b0);
+                u_jtag.move(1'b1);
+                u_jtag.move(1'b0);
+            end
+        end
+        u_jtag.move(1'b1);
+        u_jtag.move(1'b0);
+        if (captured_ir !== 4'b0001)
+            fail($sformatf("IR captured %b across Pause-IR", captured_ir));
+        u_jtag.dr_scan(17, 64'h0_B5C3, scan);
+        if (scan[16:0] !== {16'hB5C3, 1'b0})
+            fail($sformatf("BYPASS loaded across Pause-IR: scan out %05h", scan[16:0]));
+        u_jtag.load(IDCODE);
+        u_jtag.move(1'b1);
+        u_jtag.move(1'b0);
+        u_jtag.move(1'b0);
+        for (int i = 0; i < 32; i++) begin
+            u_jtag.step(i == 15 || i == 31, 1'b0, scan[i]);
+            if (i == 15) begin
+                u_jtag.move(1'b0);
+                u_jtag.move(1'b0);
+                u_jtag.move(1'b1);
+                u_jtag.move(1'b0);
+            end
+        end
+        u_jtag.move(1'b1);
+        u_jtag.move(1'b0);
+        if (scan[31:0] !== IDCODE_VALUE)
+            fail($sformatf("IDCODE read 0x%08h across Pause-DR", scan[31:0]));
+
+        // Capture then straight to Update, with no shift
+        tap_control(5'b10110, captured);
+        u_jtag.move(1'b1);
+        u_jtag.move(1'b0);
+        u_jtag.move(1'b1);
+        u_jtag.move(1'b1);
+        u_jtag.move(1'b0);
+        tap_control(5'b00000, captured);
+        if (captured !== 5'b10110)
+            fail($sformatf("MBIST control %b after an update of its captured value", captured));
+        u_jtag.load(BYPASS);
+        u_jtag.move(1'b1);
+        u_jtag.move(1'b1);
+        u_jtag.move(1'b0);
+        u_jtag.move(1'b1);
+        u_jtag.move(1'b1);
+        u_jtag.move(1'b0);
+        tap_idcode("after an update of the captured instruction");
+
         // Test-Logic-Reset through TMS selects IDCODE again
         u_jtag.load(BYPASS);
         u_jtag.reset_logic();
@@ -866,6 +951,7 @@ module dorado_tb;
         #1;
         case (test)
             "axil", "tap": limit_cycles = 40000.0;
+            "interleave":  limit_cycles = 260000.0;
             "mbist":       limit_cycles = 120000.0;
             default:       limit_cycles = 200000.0;
         endcase

@@ -12,9 +12,9 @@ module tb_cell_source (
     logic [9:0]  cells [CELL_LIMIT];   // bit 9 marks the end of the stream
     int          count = 0;
     int          index = 0;
-    int          sent = 0;
     bit          active = 1'b0;
     int          gap_percent = 0;
+    logic [7:0]  junk_mask = 8'h00;
     int          hold_index = -1;
     logic [63:0] hold_until = '0;
     logic [63:0] first_ready = '0;     // first cycle with tready after start()
@@ -46,10 +46,11 @@ module tb_cell_source (
         count = 1;
     endtask
 
-    task automatic start(input int gaps = 0);
+    // Bits set in junk are ignored by the channel and carry random values
+    task automatic start(input int gaps = 0, input logic [7:0] junk = 8'h00);
         index = 0;
-        sent = 0;
         gap_percent = gaps;
+        junk_mask = junk;
         hold_index = -1;
         seen_ready = 1'b0;
         tvalid = 1'b0;
@@ -76,10 +77,8 @@ module tb_cell_source (
 
     // Handshakes are decided half a cycle before the edge that takes them
     always @(negedge clk) begin
-        if (armed) begin
+        if (armed)
             index++;
-            sent++;
-        end
         if (active && tready && !seen_ready) begin
             seen_ready = 1'b1;
             first_ready = cycle;
@@ -89,7 +88,7 @@ module tb_cell_source (
             if (active && index < count && !(index == hold_index && cycle < hold_until)
                     && !(gap_percent > 0 && $urandom_range(99) < gap_percent)) begin
                 tvalid = 1'b1;
-                tdata = cells[index][7:0];
+                tdata = cells[index][7:0] | (8'($urandom) & junk_mask);
                 tlast = cells[index][8];
             end
         end

@@ -5,7 +5,7 @@ module tb_sample_check (
     input  logic        tvalid
 );
 
-    localparam int SAMPLE_LIMIT = 3 * 20000;
+    localparam int SAMPLE_LIMIT = 3 * 32768;
     localparam int FRAME_CYCLES = 103;
     localparam int FRAME_SAMPLES = 48;
     localparam int REPORT_LIMIT = 8;
