@@ -245,7 +245,7 @@ In shift and capture the other ports also get 40% of the period.
   corridor at the die centre, about 140 um away.
 - The AXI4-Lite budget covers the longest run in the block. The forwarded
   clock travels from ``u_clocks`` at the centre to the west pin, about
-  3.7 mm, and the input data travels the same way back. The 10.43 ns must
+  3.6 mm, and the input data travels the same way back. The 10.43 ns must
   hold both runs and the setup time. Output data leaves on the same edge as
   the forwarded clock, and the hold side of the output budget (0 ns) needs the
   data run to be no shorter than the clock run.
@@ -597,7 +597,16 @@ Floorplan
 Partition size
 ~~~~~~~~~~~~~~
 
-We size the partition from its cell estimate and its macros.
+The five macros fix most of the partition, and the standard cells set the
+rest. Utilization is standard-cell area over the rows, which are the core
+less the macros and their halos, and the floorplan check accepts 52% within
+5 points.
+
+The first estimate was 0.475 mm2 of cells (17,000 at about 22 um2, with 12%
+for scan and 15% for tree and repair) on a 1670 x 1320 um outline. The first
+placement on that outline held about 0.30 mm2 of cells, 37.4% of its rows.
+The cells average 12.8 um2 rather than 22 um2, so we set the outline from
+that placement instead of the estimate.
 
 .. list-table::
    :header-rows: 1
@@ -605,62 +614,66 @@ We size the partition from its cell estimate and its macros.
    * - item
      - basis
      - area (mm2)
-   * - logic cells
-     - 17,000 at about 22 um2
-     - 0.374
-   * - scan flops
-     - 12% of the logic
-     - 0.045
-   * - clock tree and repair
-     - 15% of the logic
-     - 0.056
    * - standard cells
-     -
-     - 0.475
-   * - free area
-     - cells at 52% utilization
-     - 0.913
+     - 22,958 cells at detailed placement, scan included, before the clock
+       tree and hold repair
+     - 0.295
+   * - rows
+     - cells at 52%
+     - 0.566
    * - macros
      - 4 x 0.2642 + 0.1507
      - 1.207
    * - halos
-     - 10 um around each macro
-     - 0.106
-   * - partition
+     - 20 um around each macro, rounded out to whole rows and sites
+     - 0.132
+   * - core
      -
-     - 2.23
+     - 1.905
 
-Utilization is standard-cell area over the core less macros and halos. The
-first outline is 1670 x 1320 um (2.20 mm2), which gives 53% at the estimate.
-The outline is set from the first synthesized netlist so that the placed
-design lands at 52%, and it is frozen with the RTL.
+The width of the core is the free column, two bank macros and the 20 um
+between them, 148.38 + 2 x 685.49 + 20 = 1539.36 um. Its height is two bank
+macros and the band between them, 2 x 385.37 + 465.32 = 1236.06 um. That core
+of 1.903 mm2 leaves 0.564 mm2 of rows, and the first placement fills 52.2% of
+them. Core margins of 10.08 um (west), 10.56 um (east), 11.34 um (south) and
+12.60 um (north) keep the core on whole sites and rows, which gives an
+outline of 1560 x 1260 um. The outline is frozen with the RTL. The clock tree
+and hold repair will add cells and raise the utilization.
 
 Partition layout
 ~~~~~~~~~~~~~~~~
 
 - Bank set A lies along the north edge in R0, pins facing south. Its two
-  macros sit side by side, flush with the east edge, with ``u_ram0`` to the
-  west.
+  macros sit side by side with 20 um between them, flush with the east edge,
+  with ``u_ram0`` to the west.
 - Bank set B lies along the south edge in MX, pins facing north, below bank
   set A.
-- The band between them, about 530 um high, holds the butterfly, twiddle
-  generator, bank muxes, mapper, playout and resampler. All four bank pin
-  rows face this band, which keeps the bank-to-butterfly wiring short.
-- A free column about 250 um wide lies west of both bank sets. The cell
-  stream and scan pins are on the north edge at the top of this column, and
-  all other partition pins are on the south edge at its foot, because the
-  banks block Metal1 to Metal4 along the rest of both edges.
+- The band between them is 465 um from pin row to pin row and holds the
+  butterfly, twiddle generator, bank muxes, mapper, playout and resampler.
+  All four bank pin rows face this band, which keeps the bank-to-butterfly
+  wiring short.
+- A free column 148 um wide lies west of both bank sets. The cell stream and
+  scan pins are on the north edge at the top of this column, and all other
+  partition pins are on the south edge at its foot, because the banks block
+  Metal1 to Metal4 along the rest of both edges. Pins keep 25 um from the
+  bank macros.
 - The FIFO macro sits at the west end of the band in MX, pins facing north
   toward bank set A across the cell FIFO logic. The cell stream comes down
   the free column straight to it.
 
-Facing pin rows are at least 120 um apart.
+Facing pin rows must be at least 120 um apart. They are 125 um from the FIFO
+to bank set A and 465 um between the bank sets.
 
 Die
 ~~~
 
 The partitions lie in a row along the long axis with the top logic at the
-centre.
+centre. The 5:1 outline sets the width from the height. The height is the
+south corridor, a partition and the north strip, 139.86 + 1260 + 40.14 =
+1440 um, so the die is 7200 um wide. The corridor holds 34 rows (128.52 um)
+above the 11.34 um core margin. Four partitions, two channels and the end
+margins leave the top centre 7200 - 4 x 1560 - 2 x 39.84 - 2 x 30.24 =
+819.84 um.
 
 .. list-table::
    :header-rows: 1
@@ -668,25 +681,25 @@ centre.
    * - item
      - size (um)
    * - partition (four, R0)
-     - 1670 x 1320
+     - 1560 x 1260
    * - channel between ``u_chan0`` and ``u_chan1``, and between ``u_chan2``
        and ``u_chan3``
-     - 40
+     - 39.84
    * - top centre, between ``u_chan1`` and ``u_chan2``
-     - 680 x 1320
+     - 819.84 x 1260
    * - west and east margins
-     - 30 each
+     - 30.24 each
    * - south corridor, full length
-     - 140
+     - 139.86, of which 128.52 in rows
    * - north strip
-     - 40
+     - 40.14
    * - die
-     - 7500 x 1500
+     - 7200 x 1440
 
-The width is 4 x 1670 + 2 x 40 + 680 + 2 x 30 = 7500 um, and the height
-140 + 1320 + 40 = 1500 um, which is the 5:1 outline. The partitions abut the
-top centre. The 16,000 top cells, with the same scan and repair allowance,
-take about 0.45 mm2, half of the 0.90 mm2 of the top centre.
+The partitions abut the top centre. Partition origins are rounded to the
+0.48 um site, which makes the channels 39.84 um rather than 40. The top
+centre is 1.03 mm2. At the first top placement all top cells, corridor
+buffers included, took 0.340 mm2, a third of it.
 
 - The north strip holds the port buffers of the cell streams and scan ports
   and the ``test_mode`` gates on ``scan_out``.
@@ -725,7 +738,7 @@ At a 0.42 um pitch the corridor has 333 tracks on each of Metal3 and Metal5,
 That is 41% of the tracks. The top grid has no Metal5 straps in the corridor,
 so both layers stay free for signals apart from the via stacks down to the
 cell rails. The longest run, from the pins of ``u_chan0`` to the top centre,
-is about 3.6 mm and starts at a partition output register.
+is about 3.5 mm and starts at a partition output register.
 
 Clock tree
 ~~~~~~~~~~
@@ -733,7 +746,7 @@ Clock tree
 A trunk runs from ``clk`` on the west edge along the corridor to a root at
 the centre. Balanced branches run from there to the four partition clock pins
 and the top registers. The partition clock pins lie at the west end of the
-south edges, from about 0.5 mm (``u_chan2``) to 3.6 mm (``u_chan0``) from the
+south edges, from about 0.5 mm (``u_chan2``) to 3.5 mm (``u_chan0``) from the
 root, and the nearer branches are padded to match. The insertion delay inside
 the partition comes from its timing views. We expect 2 to 3 ns of latency
 at the registers.
@@ -837,12 +850,11 @@ Scan
   top.
 - Shift runs at 25 MHz.
 
-Each chain must be within 10% of the mean length of all 20. With 16
-partition chains of length Lp and 4 top chains of length Lt, the mean is
-0.8 Lp + 0.2 Lt, and the top chains are the ones that move away from it. The
-rule holds when Lt differs from Lp by at most 12.5% of the mean. The scanned
-flops of the top must therefore be within about 12% of those of one
-partition, with chains balanced to one flop within each level.
+Each chain must be within 10% of the mean length of all 22. With 16
+partition chains of length Lp and six top chains of length Lt, the mean is
+(16 Lp + 6 Lt) / 22. The partition's 1,677 scanned flops give Lp = 419 and
+the top's 2,629 give Lt = 438, so the mean is 424 and every chain lies within
+4% of it. Four top chains of 657 would have been 41% over the mean.
 
 Hold buffers stay under 10% of the cell area at each level.
 

@@ -1,0 +1,121 @@
+Runs
+====
+
+Each run that decided something has a row here and a short record beside
+this table. A commit marked + means that commit with uncommitted changes,
+which landed in the commit after it.
+
+WNS and TNS are setup at the slow corner in mode func. For the partition they
+come from the flow view, which times all modes at once at 9.708 ns and so
+covers func. Hold is the worst of the slow and fast corners. Until the clock
+tree is built all timing uses ideal clocks. Overflow is n/a before global
+routing and DRC before detailed routing. Area and cells count standard cells
+only, without macros or partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (mm2)
+     - cells
+     - record
+   * - sizing-chan
+     - 71c5f32+
+     - quick synthesis of the partition
+     - not run
+     - not run
+     - not run
+     - n/a
+     - n/a
+     - 0.206
+     - 13,190
+     - ``sizing.rst``
+   * - chan-1670
+     - 71c5f32+
+     - global placement on 1670 x 1320 um, floorplan check failed
+       (37.4%)
+     - 0
+     - 0
+     - not kept
+     - n/a
+     - n/a
+     - about 0.30
+     - not kept
+     - ``chan_outline.rst``
+   * - bench-1
+     - 488f94e+
+     - RTL bench, ``mbist`` and ``reset_core`` failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``bench_bist_en.rst``
+   * - bench-2
+     - f1b75ec
+     - RTL bench passed, 15 of 15 items
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``bench_bist_en.rst``
+   * - mutants-exc-1
+     - f1b75ec
+     - mutants of the top failed, control 65% (bar 70%)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``mutants_exc_1.rst``
+   * - chan-1560
+     - f1b75ec+
+     - detailed placement on 1560 x 1260 um
+     - 0
+     - 0
+     - -0.32
+     - n/a
+     - n/a
+     - 0.295
+     - 22,958
+     - ``chan_outline.rst``
+   * - exc-place-1
+     - f1b75ec+
+     - detailed placement of the top, scan chains unbalanced
+     - -0.282
+     - -1.189
+     - -3.541
+     - n/a
+     - n/a
+     - 0.340
+     - 20,706
+     - ``exc_place_1.rst``
+   * - sizing-exc
+     - f1b75ec+
+     - quick synthesis of the top at ``FB_TAPS`` 3 to 6
+     - not run
+     - not run
+     - not run
+     - n/a
+     - n/a
+     - 0.266
+     - 15,277
+     - ``sizing.rst``
+
+The sizing-exc row gives the chosen setting, ``FB_TAPS`` = 4. The hold of
+exc-place-1 rests on partition views made before the partition's clock tree
+and is not yet a real figure.
