@@ -69,7 +69,8 @@
       "+test=misalign",
       "+test=axil",
       "+test=tap",
-      "+test=cfg_change"
+      "+test=cfg_change",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

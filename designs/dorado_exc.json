@@ -80,7 +80,8 @@
       "+test=misalign",
       "+test=axil",
       "+test=tap",
-      "+test=cfg_change"
+      "+test=cfg_change",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

@@ -64,7 +64,7 @@ is the clock on ``jtag_tck``.
      - 1
      - 
      - west
-     - ``clk_axi`` forwarded to the AXI4-Lite master, low while the core is in reset
+     - ``clk_axi`` forwarded to the AXI4-Lite master, low while the core is in reset (``clk`` itself in test mode)
    * - ``s_axil_awaddr``, ``s_axil_araddr``
      - in
      - 8
@@ -182,7 +182,9 @@ The first symbol after a start is symbol 0, which is even. Symbols alternate
 in parity from then on. Before the cells of an even symbol are taken,
 ``tready`` stays low until the previous symbol has been read by the mapper,
 which takes about 2,100 cycles after that symbol's computation starts. The
-cells of an odd symbol are taken as soon as there is room in the FIFO.
+cells of an odd symbol are taken as soon as there is room in the FIFO, and
+they need not wait until the mapper has read the whole even symbol before
+them.
 
 A symbol whose ``tlast`` does not fall on its 1512th cell is dropped, and
 the channel's cell error bit is set. A ``tlast`` before the 1512th cell ends
@@ -339,9 +341,10 @@ Resets
      - every functional register, channel and sample stream
 
 ``rst_n`` is asserted asynchronously and released through a two-stage
-synchronizer in each domain. While the core is held in reset,
-``s_axil_aclk`` stops low, so the AXI4-Lite master must be reset with the
-block. No port accepts a transfer while the logic behind it is in reset:
+synchronizer in each domain. While the core is held in reset with
+``test_mode`` low, ``s_axil_aclk`` stops low, so the AXI4-Lite master must be
+reset with the block. In test mode the synchronizers are bypassed and
+``s_axil_aclk`` is ``clk``. No port accepts a transfer while the logic behind it is in reset:
 ``s_cell<n>_tready``, ``s_axil_awready``, ``s_axil_wready`` and
 ``s_axil_arready`` are low, and ``m_samp_tvalid`` is low.
 

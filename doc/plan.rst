@@ -1000,7 +1000,9 @@ The bench has these runs, each compared with the reference model:
      - a late symbol from the FEC, with the underflow and the retry at the
        next boundary
    * - ``misalign``
-     - a ``tlast`` off the 1512th cell, the dropped symbol and the recovery
+     - a ``tlast`` off the 1512th cell, the dropped symbol and the recovery,
+       and channels stopped inside a symbol or while discarding, then
+       restarted from cell 0
    * - ``axil``
      - all registers, byte strobes, unmapped addresses and the concurrent
        cases of the interface document
@@ -1009,3 +1011,7 @@ The bench has these runs, each compared with the reference model:
    * - ``cfg_change``
      - a configuration written while a channel runs, taking effect at its
        next start
+   * - ``test_mode``
+     - register access and channel start with ``test_mode`` high, the AXI
+       domain on ``clk`` and ``rst_n`` acting through the bypassed
+       synchronizers

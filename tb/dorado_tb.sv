@@ -24,6 +24,7 @@ module dorado_tb;
     localparam int MBIST_LIMIT = 50000;
     localparam int MARCH_OPERATIONS = 2 * 10 * 1024;
     localparam int CELLS_PER_SYMBOL = 1512;
+    localparam int ODD_SYMBOL_LIMIT = 2000;
 
     // CLOCKS AND RESETS
     real         period_ns = 9.708;
@@ -31,6 +32,7 @@ module dorado_tb;
     logic        jtag_tck = 1'b0;
     logic        rst_n = 1'b0;
     logic        jtag_trst_n = 1'b0;
+    logic        test_mode = 1'b0;
     logic [63:0] cycle = '0;
     string       test = "workload";
     int          errors = 0;
@@ -38,6 +40,7 @@ module dorado_tb;
     initial begin
         void'($value$plusargs("test=%s", test));
         void'($value$plusargs("period_ns=%f", period_ns));
+        test_mode = (test == "test_mode");
         forever #(period_ns / 2.0) clk = ~clk;
     end
 
@@ -127,7 +130,7 @@ module dorado_tb;
         .scan_in        (22'h0),
         .scan_out       (scan_out),
         .scan_en        (1'b0),
-        .test_mode      (1'b0)
+        .test_mode      (test_mode)
     );
 
     // BENCH PARTS
@@ -197,14 +200,14 @@ module dorado_tb;
                 fail($sformatf("tready %b in reset", cell_tready));
             if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0)
                 fail("AXI4-Lite ready high in reset");
-            if (s_axil_aclk !== 1'b0)
+            if (!test_mode && s_axil_aclk !== 1'b0)
                 fail("s_axil_aclk runs in reset");
         end
         if (errors + u_axil.errors + u_jtag.errors + u_samples.errors > 100) begin
             $display("BENCH FAIL %s: stopped after more than 100 errors", test);
             $finish;
         end
-        if (released && scan_out !== 22'h0)
+        if (released && !test_mode && scan_out !== 22'h0)
             fail($sformatf("scan_out %06h with test_mode low", scan_out));
         for (int n = 0; n < 4; n++) begin
             stopped_cycles[n] = enabled[n] ? 0 : stopped_cycles[n] + 1;
@@ -249,6 +252,33 @@ module dorado_tb;
             default: u_source3.hold(position, deadline);
         endcase
     endtask
+
+    task automatic source_load_partial(input int n, input int length);
+        case (n)
+            0: u_source0.load_partial(length);
+            1: u_source1.load_partial(length);
+            2: u_source2.load_partial(length);
+            default: u_source3.load_partial(length);
+        endcase
+    endtask
+
+    function automatic bit source_finished(input int n);
+        case (n)
+            0: return u_source0.finished();
+            1: return u_source1.finished();
+            2: return u_source2.finished();
+            default: return u_source3.finished();
+        endcase
+    endfunction
+
+    function automatic int source_second_symbol(input int n);
+        case (n)
+            0: return u_source0.second_symbol_cycles(CELLS_PER_SYMBOL);
+            1: return u_source1.second_symbol_cycles(CELLS_PER_SYMBOL);
+            2: return u_source2.second_symbol_cycles(CELLS_PER_SYMBOL);
+            default: return u_source3.second_symbol_cycles(CELLS_PER_SYMBOL);
+        endcase
+    endfunction
 
     function automatic bit source_started(input int n);
         case (n)
@@ -320,6 +350,11 @@ module dorado_tb;
                 entry.run = 4'h3;
                 entry.config_word[0] = config_word(1, 0, 0, 0, 0, 4);
                 entry.config_word[1] = config_word(2, 1, 0, 0, 0, 7);
+            end
+            "misalign_restart": begin
+                entry.run = 4'h3;
+                entry.config_word[0] = config_word(1, 0, 0, 0, 0, 4);
+                entry.config_word[1] = config_word(2, 1, 0, 0, 0, 1);
             end
             "reset_core": begin
                 entry.run = 4'h5;
@@ -432,6 +467,20 @@ module dorado_tb;
             fail($sformatf("%s: STATUS 0x%03h, expected 0x%03h", name, status, expected));
     endtask
 
+    // Symbol 0 is mapped as soon as it is complete and read in order, so the
+    // odd symbol 1 behind it finds room as fast as it is offered. It must not
+    // wait for the end of that read, which takes about 2,100 cycles.
+    task automatic check_odd_symbol(input string name);
+        for (int n = 0; n < 4; n++) begin
+            int taken_cycles = source_second_symbol(n);
+            if (!current.run[n] || current.gaps > 0 || current.late[n] > 0 || taken_cycles < 0)
+                continue;
+            if (taken_cycles > ODD_SYMBOL_LIMIT)
+                fail($sformatf("%s: channel %0d took symbol 1 in %0d cycles after symbol 0, more than %0d",
+                               name, n, taken_cycles, ODD_SYMBOL_LIMIT));
+        end
+    endtask
+
     task automatic complete(input string name);
         logic [63:0] limit = armed_cycle + 64'(longint'((u_samples.length / 48 + 1) * 103 + 6000));
         while (!u_samples.done() && cycle < limit)
@@ -445,6 +494,7 @@ module dorado_tb;
             $display("%s: %0d samples match the model, aligned at DUT sample %0d", name,
                      u_samples.length - u_samples.first_nonzero, u_samples.offset);
         check_status(name);
+        check_odd_symbol(name);
         u_axil.write(STATUS_ADDRESS, 32'h0000_00FF);
     endtask
 
@@ -522,6 +572,39 @@ module dorado_tb;
         set_enables(current.run);
         expect_silence("in the first symbol period after a restart", 0, 4500);
         set_enables(4'h0);
+    endtask
+
+    // A stop empties the FIFO wherever the stream is. Channel 0 is stopped
+    // while it discards the cells after a symbol that lacked its tlast, and
+    // channel 1 with part of a symbol stored. After the restart both must take
+    // a symbol from its first cell.
+    task automatic run_misalign();
+        logic [63:0] limit;
+        run_traffic("misalign");
+
+        // Stop inside a symbol
+        source_load_partial(0, CELLS_PER_SYMBOL + 500);
+        source_load_partial(1, 700);
+        source_start(0, 0, 8'h00);
+        source_start(1, 0, 8'h00);
+        set_enables(4'h3);
+        limit = cycle + 8000;
+        while (!(source_finished(0) && source_finished(1)) && cycle < limit)
+            @(negedge clk);
+        if (cycle >= limit)
+            fail("partial symbols not taken within 8,000 cycles of the enable");
+        repeat (20)
+            @(posedge clk);
+        u_axil.read_check(STATUS_ADDRESS, 32'h0000_0310);
+        stop_all();
+        u_axil.write(STATUS_ADDRESS, 32'h0000_00FF);
+
+        // Restart. Channel 0 begins with 1512 cells without tlast, so the
+        // whole symbol after them is discarded.
+        prepare("misalign_restart");
+        launch();
+        complete("misalign_restart");
+        stop_all();
     endtask
 
     task automatic run_workload();
@@ -842,6 +925,50 @@ module dorado_tb;
         u_axil.read_check(STATUS_ADDRESS, 32'h0000_0000, 32'h0000_0F00);
     endtask
 
+    // Capture mode, with scan_en low. The AXI domain runs on clk itself and
+    // rst_n bypasses every reset synchronizer, so an access right after the
+    // release keeps the normal handshake timing.
+    task automatic run_test_mode();
+        int unsigned first_edge;
+        logic [31:0] data;
+
+        // Register port on the core clock
+        first_edge = u_axil.edges;
+        repeat (100)
+            @(posedge clk);
+        if (u_axil.edges - first_edge != 100)
+            fail($sformatf("%0d s_axil_aclk edges in 100 clk cycles in test mode", u_axil.edges - first_edge));
+        u_axil.read_check(ID_ADDRESS, ID_VALUE);
+        for (int n = 0; n < 4; n++) begin
+            u_axil.write(CFG_ADDRESS + 8'(4 * n), config_word(n % 3, 3 - n, n, 1, 2, n));
+            u_axil.read_check(CFG_ADDRESS + 8'(4 * n), config_word(n % 3, 3 - n, n, 1, 2, n));
+        end
+
+        // Channel starts and stops
+        for (int pass = 0; pass < 2; pass++) begin
+            for (int n = 0; n < 4; n++) begin
+                source_load_partial(n, 100);
+                source_start(n, 0, 8'h00);
+            end
+            set_enables(4'hF);
+            wait_started(4'hF);
+            repeat (200)
+                @(posedge clk);
+            u_axil.read_check(STATUS_ADDRESS, 32'h0000_0F00);
+            stop_all();
+            repeat (20)
+                @(posedge clk);
+            u_axil.read_check(STATUS_ADDRESS, 32'h0000_0000);
+
+            // Reset with no synchronizer, then an access on the first edge
+            core_reset_pulse(5);
+            u_axil.write(CFG_ADDRESS, 32'h0000_0123);
+            u_axil.read(CFG_ADDRESS, data);
+            if (data !== 32'h0000_0123)
+                fail($sformatf("CFG_CH0 0x%08h after a write in the first cycles after reset", data));
+        end
+    endtask
+
     task automatic run_tap();
         logic [3:0]  captured_ir;
         logic [63:0] scan;
@@ -950,7 +1077,7 @@ module dorado_tb;
         real limit_cycles;
         #1;
         case (test)
-            "axil", "tap": limit_cycles = 40000.0;
+            "axil", "tap", "test_mode": limit_cycles = 40000.0;
             "interleave":  limit_cycles = 260000.0;
             "mbist":       limit_cycles = 120000.0;
             default:       limit_cycles = 200000.0;
@@ -980,12 +1107,13 @@ module dorado_tb;
             "mixed":        run_traffic("mixed");
             "interleave":   run_traffic("interleave");
             "backpressure": run_traffic("backpressure");
-            "misalign":     run_traffic("misalign");
+            "misalign":     run_misalign();
             "reset_core":   run_reset_core();
             "reset_tap":    run_reset_tap();
             "cfg_change":   run_cfg_change();
             "axil":         run_axil();
             "tap":          run_tap();
+            "test_mode":    run_test_mode();
             default:        fail($sformatf("unknown test %s", test));
         endcase
 

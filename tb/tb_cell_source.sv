@@ -8,6 +8,7 @@ module tb_cell_source (
 );
 
     localparam int CELL_LIMIT = 16384;
+    localparam int LAST_RECORDS = 4;
 
     logic [9:0]  cells [CELL_LIMIT];   // bit 9 marks the end of the stream
     int          count = 0;
@@ -20,6 +21,9 @@ module tb_cell_source (
     logic [63:0] first_ready = '0;     // first cycle with tready after start()
     bit          seen_ready = 1'b0;
     bit          armed = 1'b0;
+    logic [63:0] last_taken [LAST_RECORDS];      // cycles that took the first tlast cells
+    int          last_position [LAST_RECORDS];   // and their positions in the stream
+    int          lasts = 0;
 
     initial begin
         tdata = '0;
@@ -46,6 +50,14 @@ module tb_cell_source (
         count = 1;
     endtask
 
+    // A run of random cells without tlast
+    task automatic load_partial(input int length);
+        for (int i = 0; i < length; i++)
+            cells[i] = {2'b00, 8'($urandom)};
+        cells[length] = 10'h200;
+        count = length;
+    endtask
+
     // Bits set in junk are ignored by the channel and carry random values
     task automatic start(input int gaps = 0, input logic [7:0] junk = 8'h00);
         index = 0;
@@ -55,6 +67,7 @@ module tb_cell_source (
         seen_ready = 1'b0;
         tvalid = 1'b0;
         armed = 1'b0;
+        lasts = 0;
         active = 1'b1;
     endtask
 
@@ -75,10 +88,24 @@ module tb_cell_source (
         return index >= count;
     endfunction
 
+    // Cycles from the tlast of the first symbol to that of the second, or -1
+    // unless the stream began with two whole symbols
+    function automatic int second_symbol_cycles(input int length);
+        if (lasts < 2 || last_position[0] != length - 1 || last_position[1] != 2 * length - 1)
+            return -1;
+        return int'(last_taken[1] - last_taken[0]);
+    endfunction
+
     // Handshakes are decided half a cycle before the edge that takes them
     always @(negedge clk) begin
-        if (armed)
+        if (armed) begin
+            if (cells[index][8] && lasts < LAST_RECORDS) begin
+                last_taken[lasts] = cycle;
+                last_position[lasts] = index;
+                lasts++;
+            end
             index++;
+        end
         if (active && tready && !seen_ready) begin
             seen_ready = 1'b1;
             first_ready = cycle;
