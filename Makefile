@@ -1,0 +1,40 @@
+SHELL := /bin/bash
+PYTHON ?= python3
+JOBS ?= 8
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
+LEVELS := dorado_chan dorado_exc
+SIGNOFF_OUT := build/signoff
+
+.PHONY: all tables cases bench mutants coverage check check-function
+
+all: check
+
+# GENERATED SOURCES
+tables:
+	$(PYTHON) model/gen_tables.py
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# FUNCTION
+bench:
+	signoff run signoff/dorado_exc.toml -j $(JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/dorado_exc.bench
+	signoff run signoff/dorado_chan.toml -j $(JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/dorado_chan.bench
+
+mutants:
+	signoff run signoff/dorado_exc.toml -j $(JOBS) --only mutants --out $(SIGNOFF_OUT)/dorado_exc.mutants
+	signoff run signoff/dorado_chan.toml -j $(JOBS) --only mutants --out $(SIGNOFF_OUT)/dorado_chan.mutants
+
+coverage:
+	signoff run signoff/dorado_exc.toml -j $(JOBS) --only coverage --out $(SIGNOFF_OUT)/dorado_exc.coverage
+
+-include flow/flow.mk
+-include tests/gate/gate.mk
+
+# CI
+check-function: bench mutants
+
+check: check-function check-flow early-chan early-exc
