@@ -8,7 +8,7 @@ export PDK_ROOT FLOW_HOME
 LEVELS := dorado_chan dorado_exc
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all tables cases bench mutants coverage check check-function
+.PHONY: all tables cases bench mutants coverage faults check check-function
 
 all: check
 
@@ -30,11 +30,15 @@ mutants:
 
 coverage:
 	signoff run signoff/dorado_exc.toml -j $(JOBS) --only coverage --out $(SIGNOFF_OUT)/dorado_exc.coverage
+	signoff run signoff/dorado_chan.toml -j $(JOBS) --only coverage --out $(SIGNOFF_OUT)/dorado_chan.coverage
+
+faults:
+	signoff run signoff/dorado_exc.toml -j $(JOBS) --only faults --out $(SIGNOFF_OUT)/dorado_exc.faults
 
 -include flow/flow.mk
 -include tests/gate/gate.mk
 
 # CI
-check-function: bench mutants
+check-function: bench mutants coverage faults
 
 check: check-function check-flow early-chan early-exc

@@ -360,7 +360,9 @@ First accesses after reset:
 
 Because the MBIST control register is reset by either reset, a core reset
 alone aborts a running test and can never start one, whatever the state of
-the TAP.
+the TAP. In test mode ``rst_n`` is the tester's reset of the scanned
+registers and does not reach the TAP, whose MBIST control is then reset by
+``jtag_trst_n`` alone.
 
 TAP
 ---

@@ -7,7 +7,6 @@ CHAN_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dorado_chan/config.mk
 CHAN_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/dorado_chan/base
 EXC_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dorado_exc/config.mk
 EXC_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/dorado_exc/base
-STAMPS = $(FLOW_WORK)/stamps
 
 SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 CHECK_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -15,48 +14,76 @@ CHECK_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125
   $(SRAM_LIB)/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 CHAN_MODES = flow func mbist shift capture
 
-.PHONY: flow-chan-timing flow-exc-timing flow-chan-gp flow-chan-place flow-chan-abstract flow-exc-place flow-place check-flow check-flow-placed flow-clean
+.PHONY: flow-chan-timing flow-exc-timing flow-chan-gp flow-chan-place flow-chan-abstract flow-exc-place flow-place \
+  check-flow check-flow-placed check-exc-floorplan early-chan early-exc early-exc-placed flow-exc-synth \
+  flow-pictures flow-clean
 
-# STAGE RESTARTS
-# ORFS follows the SDC_FILE and a few hooks only. A stage whose constraints or hook changed since its database
-# was written is run again, and ORFS then rebuilds the stages after it.
-define restart_stage
-$(STAMPS)/$(1)_$(2).stamp: $(3)
-	@mkdir -p $$(@D)
-	if [ -f $(4)/$(2).odb ]; then $(5) do-$(2); fi
-	@touch $$@
+# STAGE KEYS
+# ORFS redoes a stage when an input is newer than its result, and a fresh checkout makes every input new. Each
+# stage is therefore keyed on a hash of its inputs' content, chained to the key of the stage before. With the key
+# unchanged, the stage's results are touched in their old order, so ORFS keeps them. With a new key they are
+# removed, with those of every later stage, and ORFS builds them again. Keys are kept once ORFS has finished.
+# Only the SDC files that the flow view reads are inputs, so a change to a sign-off mode rebuilds nothing.
+KEYS = $(FLOW_WORK)/keys
+CHAN_RTL = $(wildcard rtl/dorado_tables_pkg.sv rtl/cell_*.sv rtl/sram_*.sv rtl/chan_*.sv rtl/dorado_chan.sv)
+CHAN_VIEWS = dorado_chan.lef dorado_chan_slow.lib dorado_chan_typ.lib dorado_chan_fast.lib
+TOP_CHAN_VIEWS = $(addprefix $(CHAN_RESULTS)/,dorado_chan.lef dorado_chan_slow.lib dorado_chan_fast.lib)
+
+# $(1) level, $(2) results folder, $(3) stage, $(4) its results, $(5) its inputs (/dev/null for none)
+define keyed_stage
+key=$$( { echo $$key; cat $(5); } | sha1sum | cut -c1-40 ); \
+if [ -z "$$stale" ] && [ "$$key" = "$$(cat $(KEYS)/$(1)_$(3) 2>/dev/null)" ]; then \
+  (cd $(2) 2>/dev/null && ls -tr $(4) 2>/dev/null | xargs -r touch -c); \
+else \
+  stale=1; (cd $(2) 2>/dev/null && rm -f $(4)); \
+fi; \
+echo $$key > $(KEYS)/$(1)_$(3).next;
 endef
-$(eval $(call restart_stage,chan,1_synth,$(wildcard constraints/dorado_chan/*.sdc),$(CHAN_RESULTS),$(CHAN_FLOW)))
-$(eval $(call restart_stage,chan,2_1_floorplan,flow/dorado_chan/config.mk flow/scripts/scan_replace.tcl flow/scripts/make_tracks.tcl flow/scripts/fastroute.tcl,$(CHAN_RESULTS),$(CHAN_FLOW)))
-$(eval $(call restart_stage,chan,3_1_place_gp_skip_io,flow/scripts/scan_stitch.tcl,$(CHAN_RESULTS),$(CHAN_FLOW)))
-$(eval $(call restart_stage,chan,3_2_place_iop,flow/scripts/chan_pins.tcl,$(CHAN_RESULTS),$(CHAN_FLOW)))
-$(eval $(call restart_stage,chan,3_3_place_gp,flow/scripts/supply_connect.tcl,$(CHAN_RESULTS),$(CHAN_FLOW)))
-CHAN_STAMPS = $(STAMPS)/chan_1_synth.stamp $(STAMPS)/chan_2_1_floorplan.stamp $(STAMPS)/chan_3_1_place_gp_skip_io.stamp \
-  $(STAMPS)/chan_3_2_place_iop.stamp $(STAMPS)/chan_3_3_place_gp.stamp
-$(eval $(call restart_stage,exc,1_synth,$(wildcard constraints/dorado_exc/*.sdc),$(EXC_RESULTS),$(EXC_FLOW)))
-$(eval $(call restart_stage,exc,2_1_floorplan,flow/dorado_exc/config.mk flow/scripts/scan_replace.tcl flow/scripts/make_tracks.tcl flow/scripts/fastroute.tcl,$(EXC_RESULTS),$(EXC_FLOW)))
-$(eval $(call restart_stage,exc,3_1_place_gp_skip_io,flow/scripts/scan_stitch.tcl,$(EXC_RESULTS),$(EXC_FLOW)))
-$(eval $(call restart_stage,exc,3_2_place_iop,flow/scripts/exc_pins.tcl,$(EXC_RESULTS),$(EXC_FLOW)))
-EXC_STAMPS = $(STAMPS)/exc_1_synth.stamp $(STAMPS)/exc_2_1_floorplan.stamp $(STAMPS)/exc_3_1_place_gp_skip_io.stamp \
-  $(STAMPS)/exc_3_2_place_iop.stamp
+
+define check_chan_keys
+@mkdir -p $(KEYS); key=; stale=; \
+$(call keyed_stage,chan,$(CHAN_RESULTS),synth,clock_period.txt mem.json 1_*,$(CHAN_RTL) $(addprefix constraints/dorado_chan/,flow.sdc clocks.sdc ports.sdc) flow/dorado_chan/config.mk) \
+$(call keyed_stage,chan,$(CHAN_RESULTS),floorplan,2_*,$(addprefix flow/scripts/,scan_replace.tcl make_tracks.tcl chan_macros.tcl chan_rows.tcl chan_pdn.tcl)) \
+$(call keyed_stage,chan,$(CHAN_RESULTS),place,3_*,$(addprefix flow/scripts/,scan_stitch.tcl chan_pins.tcl supply_connect.tcl fastroute.tcl)) \
+$(call keyed_stage,chan,$(CHAN_RESULTS),views,$(CHAN_VIEWS),/dev/null)
+endef
+
+define check_exc_keys
+@mkdir -p $(KEYS); key=; stale=; \
+$(call keyed_stage,exc,$(EXC_RESULTS),synth,clock_period.txt mem.json 1_*,$(wildcard rtl/*.sv) $(addprefix constraints/dorado_exc/,flow.sdc clocks.sdc ports.sdc crossings.sdc) flow/dorado_exc/config.mk $(TOP_CHAN_VIEWS)) \
+$(call keyed_stage,exc,$(EXC_RESULTS),floorplan,2_*,$(addprefix flow/scripts/,scan_replace.tcl make_tracks.tcl exc_partitions.tcl exc_rows.tcl exc_pdn.tcl)) \
+$(call keyed_stage,exc,$(EXC_RESULTS),place,3_*,$(addprefix flow/scripts/,scan_stitch.tcl exc_pins.tcl exc_release_centre.tcl exc_place_repair.tcl fastroute.tcl))
+endef
+
+keep_keys = @for next in $(KEYS)/$(1)_*.next; do mv $$next $${next%.next}; done
 
 # PARTITION
-flow-chan-gp: $(CHAN_STAMPS)
+flow-chan-gp:
+	$(check_chan_keys)
 	$(CHAN_FLOW) $(CHAN_RESULTS)/3_3_place_gp.odb
+	$(call keep_keys,chan)
 
-flow-chan-place: $(CHAN_STAMPS)
+flow-chan-place:
+	$(check_chan_keys)
 	$(CHAN_FLOW) place
+	$(call keep_keys,chan)
 
-# Timing views for the top come from the placed partition, one corner to a session, and only when it has changed.
+# Timing views for the top, one corner to a session. Each library gets its corner's name, because the top loads
+# two at once and a second library of the same name is dropped (STA-1140).
 flow-chan-abstract: flow-chan-place
-	if [ ! -f $(CHAN_RESULTS)/dorado_chan.lef -o $(CHAN_RESULTS)/3_place.odb -nt $(CHAN_RESULTS)/dorado_chan.lef ]; then \
-	  $(CHAN_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast && \
-	  $(CHAN_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow; \
-	fi
+	$(check_chan_keys)
+	for corner in fast typ slow; do \
+	  [ -f $(CHAN_RESULTS)/dorado_chan_$$corner.lib ] || { \
+	    $(CHAN_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=$$corner && \
+	    sed -i "1s/^library (dorado_chan)/library (dorado_chan_$$corner)/" $(CHAN_RESULTS)/dorado_chan_$$corner.lib; } || exit 1; \
+	done
+	$(call keep_keys,chan)
 
 # TOP
-flow-exc-place: flow-chan-abstract $(EXC_STAMPS)
+flow-exc-place: flow-chan-abstract
+	$(check_exc_keys)
 	$(EXC_FLOW) place
+	$(call keep_keys,exc)
 
 flow-place: flow-chan-place flow-exc-place
 
@@ -72,6 +99,37 @@ check-flow: flow-chan-gp
 check-flow-placed: flow-chan-place
 	CHECK_ODB=$(CHAN_RESULTS)/3_place.odb CHECK_CONFIG=flow/dorado_chan/config.mk CHECK_LEGAL=1 \
 	  openroad -no_init -threads 1 -exit flow/checks/check_chan_floorplan.tcl
+
+check-exc-floorplan: flow-exc-place
+	CHECK_ODB=$(EXC_RESULTS)/3_place.odb CHECK_CONFIG=flow/dorado_exc/config.mk CHECK_CHAN_ODB=$(CHAN_RESULTS)/3_place.odb \
+	  openroad -no_init -threads 1 -exit flow/checks/check_exc_floorplan.tcl
+
+# EARLY SIGN-OFF
+early-chan: flow-chan-gp
+	signoff run signoff/dorado_chan.toml -j 4 --early $(CHAN_RESULTS)/3_3_place_gp.odb --out build/signoff/dorado_chan.early
+
+# CI has the top's synthesized netlist, with the partition's views from its placement. The placed top times
+# more endpoints, so it is judged too where the top has been placed.
+flow-exc-synth: flow-chan-abstract
+	$(check_exc_keys)
+	$(EXC_FLOW) synth
+	$(call keep_keys,exc)
+
+early-exc: flow-exc-synth
+	signoff run signoff/dorado_exc.toml -j 4 --early $(EXC_RESULTS)/1_2_yosys.v --out build/signoff/dorado_exc.early
+
+early-exc-placed: flow-exc-place
+	signoff run signoff/dorado_exc.toml -j 4 --early $(EXC_RESULTS)/3_place.odb --out build/signoff/dorado_exc.early_placed
+
+# LAYOUT PICTURES
+# OpenROAD draws each placed level offscreen, and the picture is cut to 32 colours to stay small.
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -gui -threads 1 flow/scripts/layout_picture.tcl
+
+flow-pictures: flow-exc-place
+	PICTURE_ODB=$(CHAN_RESULTS)/3_place.odb PICTURE_PNG=$(FLOW_WORK)/dorado_chan_place.png PICTURE_WIDTH=1400 $(PICTURE)
+	convert $(FLOW_WORK)/dorado_chan_place.png -colors 32 PNG8:runs/dorado_chan_place.png
+	PICTURE_ODB=$(EXC_RESULTS)/3_place.odb PICTURE_PNG=$(FLOW_WORK)/dorado_exc_place.png PICTURE_WIDTH=2400 $(PICTURE)
+	convert $(FLOW_WORK)/dorado_exc_place.png -colors 32 PNG8:runs/dorado_exc_place.png
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

@@ -45,10 +45,16 @@ module exc_tap (
   // aborts a test and can never start one.
   logic core_reset_tck_n;
   logic control_rst_n;
+  logic tap_core_rst_n;
+
+  // Under the tester rst_n is an ordinary input timed to the tester clock,
+  // so test mode keeps it out of the TCK domain, where it could not be
+  // bounded, and the MBIST control then answers to jtag_trst_n alone.
+  assign tap_core_rst_n = rst_n || test_mode;
 
   cell_reset_sync u_core_reset_sync (
     .clk        (jtag_tck),
-    .rst_n      (rst_n),
+    .rst_n      (tap_core_rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (core_reset_tck_n)
   );

@@ -1,6 +1,79 @@
 include = "signoff/dorado_chan.limits.toml"
 design = "designs/dorado_chan.json"
 
+[files]
+synth = "build/flow/results/ihp-sg13g2/dorado_chan/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/dorado_chan/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/dorado_chan/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/dorado_chan/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/dorado_chan/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dorado_chan/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/dorado_chan/capture.sdc"]
+
+# PORT BUDGETS
+# Partition ports count the top's part of a path as outside: the north strip above the partition for the cell
+# stream and scan_in, and the corridor run to the centre for everything on the south edge.
+[[timing.port]]                    # cell stream, 3.9 ns at the top's pin and 0.4 ns across the north strip
+name = ["s_cell_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+
+[[timing.port]]                    # to and from the top centre through the corridor
+name = ["cfg_*", "sync_*", "mbist_*", "smp_*", "stat_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 5.8]
+output_ns = [0.0, 5.8]
+
+[[timing.port]]                    # 40% at the top's scan_in pin and 0.4 ns across the north strip
+name = ["scan_in*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.283]
+
+[[timing.port]]
+name = ["scan_en", "scan_out*"]
+modes = ["func", "mbist"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]                    # every port under the tester
+name = ["*"]
+modes = ["shift", "capture"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "mbist", "shift", "capture"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the RTL ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain ends in a lockup latch before scan_out, so shift hold into the next level does not rest on clock skew"
+
+# MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.v"]

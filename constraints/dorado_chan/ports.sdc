@@ -19,8 +19,11 @@ set_output_delay {*}$core_edge -max 5.8 $top_outputs
 set_output_delay {*}$core_edge -min 0.0 $top_outputs
 
 # SCAN PORTS
+# The top gives the tester 40% of the period at its own scan_in pins, and the north strip above the partition takes
+# 0.4 ns more, as for the cell stream.
 set scan_share [expr {0.4 * $core_period}]
-set_input_delay {*}$core_edge -max $scan_share [get_ports {scan_in* scan_en}]
+set_input_delay {*}$core_edge -max [expr {$scan_share + 0.4}] [get_ports scan_in*]
+set_input_delay {*}$core_edge -max $scan_share [get_ports scan_en]
 set_input_delay {*}$core_edge -min 0.0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$core_edge -max $scan_share [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0.0 [get_ports scan_out*]

@@ -54,7 +54,10 @@ export PDN_TCL = $(FLOW_SCRIPTS)/exc_pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/exc_pins.tcl
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export SCAN_CHAIN_BITS = 16 17 18 19
+# Six chains of about 438 flops keep every chain of the die within 10% of the mean of all 22. The top's own chain
+# ends are gated with test_mode here, as the RTL gates the partitions' chains.
+export SCAN_CHAIN_BITS = 16 17 18 19 20 21
+export SCAN_OUT_GATE = test_mode
 export SCAN_NOT_LAST = *first_stage*
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/exc_release_centre.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/exc_place_repair.tcl

@@ -138,6 +138,31 @@ proc add_lockup {name flop} {
   return $out_net
 }
 
+# An AND with the test-mode net after the chain's last latch, so the port is constant in func and mbist and no
+# functional path runs through the latch.
+proc add_gate {name in_net gate_net near} {
+  set block [ord::get_db_block]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] $name]
+  lassign [$near getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $in_net
+  [$gate findITerm B] connect $gate_net
+  set out_net [odb::dbNet_create $block ${name}_x]
+  [$gate findITerm X] connect $out_net
+  return $out_net
+}
+
+# Where the level has its own chains behind no gate of the RTL, SCAN_OUT_GATE names the port that gates them.
+set gate_net ""
+if {[info exists ::env(SCAN_OUT_GATE)]} {
+  set gate_port [$block findBTerm $::env(SCAN_OUT_GATE)]
+  if {$gate_port eq "NULL" || [$gate_port getNet] eq "NULL"} {
+    utl::error FLW 134 "SCAN_OUT_GATE names $::env(SCAN_OUT_GATE), which is no connected port."
+  }
+  set gate_net [$gate_port getNet]
+}
+
 # CHAINS
 # One chain per scan_in/scan_out pair. A lockup latch ends each chain before its scan_out and also goes wherever
 # a chain passes from one clock root to another.
@@ -188,6 +213,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set out_port [dict get $scan_outs $bit]
   set port_net [$out_port getNet]
   set end_net [add_lockup "scan_lockup_${bit}_end" $previous]
+  if {$gate_net ne ""} {
+    set end_net [add_gate "scan_out_gate_$bit" $end_net $gate_net [$block findInst "scan_lockup_${bit}_end"]]
+  }
   if {$port_net ne "NULL"} {
     $out_port disconnect
     remove_dead_driver $port_net
