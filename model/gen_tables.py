@@ -205,7 +205,7 @@ def package_text(fb_taps, rs_coeff, fb_coeff, twiddle):
 def main():
     here = os.path.dirname(os.path.abspath(__file__))
     parser = argparse.ArgumentParser(description="Write the filter and twiddle package.")
-    parser.add_argument("--fb-taps", type=int, default=4, choices=range(3, 7), metavar="3..6")
+    parser.add_argument("--fb-taps", type=int, default=3, choices=range(3, 7), metavar="3..6")
     parser.add_argument("--output", default=os.path.join(here, "..", "rtl", "dorado_tables_pkg.sv"))
     args = parser.parse_args()
 

@@ -2,12 +2,12 @@
 package dorado_tables_pkg;
 
   // FILTER BANK
-  localparam int FB_TAPS = 4;
+  localparam int FB_TAPS = 3;
 
-  localparam logic signed [15:0] FB_COEFF [0:23] = '{
-    16'sd377, 16'sd785, 16'sd857, 16'sd151, -16'sd1377, -16'sd3037, -16'sd3495, -16'sd1387,
-    16'sd3807, 16'sd11154, 16'sd18363, 16'sd22954, 16'sd22954, 16'sd18363, 16'sd11154, 16'sd3807,
-    -16'sd1387, -16'sd3495, -16'sd3037, -16'sd1377, 16'sd151, 16'sd857, 16'sd785, 16'sd377
+  localparam logic signed [15:0] FB_COEFF [0:17] = '{
+    -16'sd611, -16'sd1744, -16'sd2828, -16'sd2756, -16'sd381, 16'sd4716, 16'sd11673, 16'sd18509,
+    16'sd22574, 16'sd22574, 16'sd18509, 16'sd11673, 16'sd4716, -16'sd381, -16'sd2756, -16'sd2828,
+    -16'sd1744, -16'sd611
   };
 
   // RESAMPLER
