@@ -364,7 +364,9 @@ falls each 103/48 = 2.15 cycles. About 2 ``FB_TAPS`` real multipliers
 therefore run at the full output rate, 8 at the planned ``FB_TAPS`` = 4.
 ``FB_TAPS`` (3 to 6 accepted) is the sizing parameter of the top. It is set
 after the first synthesis to bring the top nearest 16,000 cells, and the
-output rate does not depend on it.
+output rate does not depend on it. The flow's synthesis gave 18,488 top cells
+at 4 and 16,059 at 3, so ``FB_TAPS`` is 3, with 6 multipliers at the output
+rate.
 
 Memories
 --------

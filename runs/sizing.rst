@@ -100,11 +100,34 @@ accepted ``FB_TAPS``:
      - 18,675
      - 17,072
 
-``FB_TAPS`` = 4 is nearest 16,000 and is the setting in the RTL tables. The
-flow's synthesis of the top at that setting gives 18,492 cells, the four
-partitions among them, so 18,488 standard cells (0.288 mm2), of which
-``u_fb`` has 16,103. At the first detailed placement the top had 20,706
+By the quick count ``FB_TAPS`` = 4 was nearest 16,000, and it was the first
+setting. The flow's synthesis of the top at that setting gives 18,492 cells,
+the four partitions among them, so 18,488 standard cells (0.288 mm2), of
+which ``u_fb`` has 16,103. At the first detailed placement the top had 20,706
 standard cells (0.340 mm2).
+
+The flow's synthesis is the count that the sign-off size check reads, so we
+counted the top again with ``FB_TAPS`` = 3 in the same flow::
+
+    16063 6.25E+06 cells
+
+That is 16,059 standard cells besides the four partitions, 59 over the
+plan, against 2,488 over at 4. ``FB_TAPS`` is therefore 3. The prototype then
+has 18 taps, 1.23 dB of passband ripple and 33.4 dB of attenuation from
+8 MHz, against 0.35 dB and 36.7 dB at 4 (``model/gen_tables.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FB_TAPS``
+     - quick count
+     - flow count
+   * - 3
+     - 13,058
+     - 16,059
+   * - 4
+     - 15,277
+     - 18,488
 
 Open points
 -----------
