@@ -119,8 +119,8 @@ Stream rules
 Scan
 ----
 
-- There are 22 chains: ``scan_in`` and ``scan_out`` bits 4n to 4n+3 belong
-  to ``u_chan<n>`` and bits 16 to 21 to the top. Chains are balanced to within
+- There are 21 chains: ``scan_in`` and ``scan_out`` bits 4n to 4n+3 belong
+  to ``u_chan<n>`` and bits 16 to 20 to the top. Chains are balanced to within
   10% of their mean length. Their definitions are a hand-off view.
 - With ``test_mode`` at 1, all scanned registers run on ``clk``, the reset
   synchronizers are bypassed so that ``rst_n`` acts directly, and the clock

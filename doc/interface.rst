@@ -151,10 +151,10 @@ is the clock on ``jtag_tck``.
      - one cycle per sample, 48 in every 103 cycles, no back-pressure
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 22
+     - 21
      - ``clk_core``
      - north
-     - scan chains, bits 4n to 4n+3 for ``u_chan<n>``, bits 16 to 21 for the top
+     - scan chains, bits 4n to 4n+3 for ``u_chan<n>``, bits 16 to 20 for the top
    * - ``scan_en``
      - in
      - 1

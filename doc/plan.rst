@@ -839,10 +839,10 @@ Scan
 - Scan uses ``sg13g2_sdfrbp_1`` flops, stitched in placement order.
 - Each partition has four chains (``scan_in[3:0]``, ``scan_out[3:0]``), each
   ending in a lockup latch (``sg13g2_dllrq_1``) before its ``scan_out``.
-- The top has six chains on scan bits 16 to 21, so that its 2,629 scanned
-  flops form chains of about 438, within 10% of the partitions' 419. A
-  lockup latch goes where a
-  chain passes between registers of ``clk_core`` and ``clk_axi``. The two are
+- The top has five chains on scan bits 16 to 20, so that its 2,130 scanned
+  flops form chains of 426, within 10% of the partitions' 419. A lockup
+  latch goes where a chain passes between registers of ``clk_core`` and
+  ``clk_axi``. The two are
   one clock in test mode but leave the tree on different branches.
 - TAP registers and the clock divider are not scanned. No chain ends on the
   first stage of a synchronizer.
@@ -852,11 +852,12 @@ Scan
   top.
 - Shift runs at 25 MHz.
 
-Each chain must be within 10% of the mean length of all 22. With 16
-partition chains of length Lp and six top chains of length Lt, the mean is
-(16 Lp + 6 Lt) / 22. The partition's 1,677 scanned flops give Lp = 419 and
-the top's 2,629 give Lt = 438, so the mean is 424 and every chain lies within
-4% of it. Four top chains of 657 would have been 41% over the mean.
+Each chain must be within 10% of the mean length of all 21. With 16
+partition chains of length Lp and five top chains of length Lt, the mean is
+(16 Lp + 5 Lt) / 21. The partition's 1,677 scanned flops give Lp = 419 and
+the top's 2,130 (at ``FB_TAPS`` = 3) give Lt = 426, so the mean is 421 and
+every chain lies within 2% of it. Six top chains of 355 would be 12% under
+the mean, and four of 533 would be 21% over it.
 
 Hold buffers stay under 10% of the cell area at each level.
 

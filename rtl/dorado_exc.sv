@@ -48,8 +48,8 @@ module dorado_exc (
   output logic [31:0] m_samp_tdata,
   output logic        m_samp_tvalid,
 
-  input  logic [21:0] scan_in,
-  output logic [21:0] scan_out,
+  input  logic [20:0] scan_in,
+  output logic [20:0] scan_out,
   input  logic        scan_en,
   input  logic        test_mode
 );
@@ -375,16 +375,16 @@ module dorado_exc (
 
   // SCAN OUTPUTS
   // Each partition chain is gated with test_mode after the partition pin, so
-  // that scan_out is constant in func and mbist. The top chains 16 to 21 are
+  // that scan_out is constant in func and mbist. The top chains 16 to 20 are
   // stitched by the flow, and the RTL ties their outputs low.
-  logic [5:0] unused_scan_in;
+  logic [4:0] unused_scan_in;
 
-  assign unused_scan_in = scan_in[21:16];
+  assign unused_scan_in = scan_in[20:16];
 
   for (genvar n = 0; n < 4; n++) begin : g_scan_out
     assign scan_out[4 * n +: 4] = {4{test_mode}} & chan_scan_out[n];
   end
 
-  assign scan_out[21:16] = '0;
+  assign scan_out[20:16] = '0;
 
 endmodule

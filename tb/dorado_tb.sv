@@ -81,7 +81,7 @@ module dorado_tb;
     logic [3:0]  cell_tready;
     logic [31:0] m_samp_tdata;
     logic        m_samp_tvalid;
-    logic [21:0] scan_out;
+    logic [20:0] scan_out;
 
     dorado_exc dut (
         .clk            (clk),
@@ -127,7 +127,7 @@ module dorado_tb;
         .s_cell3_tready (cell_tready[3]),
         .m_samp_tdata   (m_samp_tdata),
         .m_samp_tvalid  (m_samp_tvalid),
-        .scan_in        (22'h0),
+        .scan_in        (21'h0),
         .scan_out       (scan_out),
         .scan_en        (1'b0),
         .test_mode      (test_mode)
@@ -207,7 +207,7 @@ module dorado_tb;
             $display("BENCH FAIL %s: stopped after more than 100 errors", test);
             $finish;
         end
-        if (released && !test_mode && scan_out !== 22'h0)
+        if (released && !test_mode && scan_out !== 21'h0)
             fail($sformatf("scan_out %06h with test_mode low", scan_out));
         for (int n = 0; n < 4; n++) begin
             stopped_cycles[n] = enabled[n] ? 0 : stopped_cycles[n] + 1;

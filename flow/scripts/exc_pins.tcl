@@ -39,7 +39,7 @@ for {set index 0} {$index < 4} {incr index} {
   set_io_pin_constraint -region "top:[expr {$chan_left($index) + 12.0}]-[expr {$chan_left($index) + 240.0}]" -pin_names $names
 }
 set top_bits {scan_en test_mode}
-for {set bit 16} {$bit < 22} {incr bit} {
+for {set bit 16} {$bit < 21} {incr bit} {
   lappend top_bits "scan_in\\\[$bit\\\]" "scan_out\\\[$bit\\\]"
 }
 set_io_pin_constraint -region "top:[expr {$chan_right(1) + 20.0}]-[expr {$chan_left(2) - 20.0}]" -pin_names [port_names $top_bits]

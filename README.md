@@ -10,11 +10,50 @@ March C- memory BIST on the twenty SRAM macros, and an IEEE 1149.1 TAP. It
 is built in IHP SG13G2 at 103 MHz as a channel partition (`dorado_chan`,
 placed four times) and a top (`dorado_exc`).
 
-STATUS_PICTURE
+![Placed partition dorado_chan: bank set A along the north, bank set B along the south, the FIFO at the west of the datapath band](runs/dorado_chan_place.png)
+
+The placed partition: bank set A (north, pins facing south), bank set B
+(south, pins facing north), the FIFO at the west end of the datapath band,
+with the Metal5 and TopMetal1 straps. The placed top is in
+`runs/dorado_exc_place.png`.
 
 ## Status
 
-STATUS_TABLE
+Figures come from commit COMMIT and the runs in `runs/index.rst`. The
+design is **not signed off**: the clock trees, routing, GDS and the whole
+`signoff run` at both levels are the next work, and `signoff run` has so far
+been run only with `--only` and `--early`.
+
+| target | limit | measured | where |
+|---|---|---|---|
+| output rate (`bench_out_msps`) | at least 48.0 MS/s | 48.004 | bench, workload run |
+| MBIST through the TAP (`bench_mbist_cycles`) | under 50,000 cycles | 20,875 | bench, mbist run |
+| bench on RTL | every run passes | 12 of 12 runs, both levels | `make bench` |
+| mutants caught, top | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 | `make mutants` |
+| mutants caught, partition | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | `make mutants` |
+| coverage, lines / branches | 90% / 90% | 99.2% / 99.2% (top), 99.1% / 99.2% (partition) | `make coverage` |
+| planted faults caught | every one | 3 of 3 (stuck bit, neighbour coupling, stuck write mask) | `make faults` |
+| early sign-off, both levels | SIGNOFF PARTIAL | PARTIAL at both | `make early-chan early-exc` |
+| partition cells | 17,000 planned | 20,871 at synthesis, 22,963 placed | `runs/sizing.rst` |
+| top cells (`FB_TAPS` = 3) | 16,000 planned | 16,059 at synthesis | `runs/sizing.rst` |
+| partition utilization | 52% | 52.2% on 1560 x 1260 um | own floorplan check |
+| outline | 5:1, channels at most 50 um | 7200 x 1440 um, channels 39.84 um | own top check |
+| scan balance | every chain within 10% of the mean | 22 chains within 3.4% (419 to 439 flops) | own checks, scan shift simulation |
+| placed setup WNS, slow, func and mbist | no worse than -0.49 ns | partition +0.14 ns, top TOPWNS ns | flow, `flow/scripts/mode_timing.tcl` |
+| placed setup WNS, slow, shift and capture | no worse than -0.49 ns | partition +3.16 ns, top TOPWNS_TEST ns | flow |
+| hold, hold buffers, IR drop, DRC, LVS, antennas | as the limits say | not yet run (no clock tree or routing) | |
+
+Known weaknesses, found by reasoning or probes and not yet fixed:
+
+- The 7:4 resampler's 42-tap prototype passes 0 to 3.81 MHz with 2.37 dB of
+  ripple and attenuates the interpolation images by only 22.4 dB. A longer
+  filter needs more multiplier time per output.
+- No bench run reaches TPS symbols 27 to 67, so the hierarchy and code-rate
+  fields and the BCH parity are checked by the model's own decode check only
+  (three mutants survive there).
+- The top's worst placed path runs through the filter bank's partial sums.
+- The partition's timing views are written from its placed database, before
+  its clock tree, so the top's hold figures are not yet real.
 
 ## Layout of the repository
 
