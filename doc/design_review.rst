@@ -101,7 +101,8 @@ checks).
      - high
      - One operation per cycle, 2 x 10 x 1024 = 20,480 cycles for the two
        backgrounds.
-     - ``mbist``, and a coupling-fault unit test
+     - ``mbist``, and the planted fault ``tests/faults/mbist_coupling.patch``,
+       which must fail it (signoff ``faults``)
    * - C2
      - After a core reset in mid-symbol the FEC continues the old symbol,
        and the channel can stay misaligned for good.
@@ -109,7 +110,8 @@ checks).
      - ``tlast`` is the boundary. A misaligned symbol is dropped through the
        next ``tlast`` and the next symbol keeps the parity of the dropped
        one.
-     - ``misalign``, ``reset_core``
+     - ``misalign`` (with restarts inside a symbol and while discarding),
+       ``reset_core``
    * - C3
      - The plan flagged an underflow but did not say what the channel plays
        next or which symbol count the TPS and pilots use.
@@ -122,7 +124,8 @@ checks).
        the even-symbol scatter depends on.
      - medium
      - A byte-mask check on the FIFO macros follows March C-.
-     - ``mbist``, and a planted mask fault in a unit test
+     - ``mbist``, and the planted fault ``tests/faults/fifo_mask_stuck.patch``,
+       which must fail it (signoff ``faults``)
    * - C5
      - No rule said when a changed guard interval or constellation takes
        effect, so a write in mid-symbol could split a symbol between two

@@ -94,6 +94,21 @@ Result
      - -10.461
      - 0.000
 
+With ``FB_TAPS`` set to 3 (see the sizing record) the top has 2,130 scanned
+flops, and six chains of 355 fell 11.6% under the die mean::
+
+    FAIL 22 chains of the die differ from their mean 401.7 by 11.6%
+
+The top now has five chains (scan bits 16 to 20), and the placement at
+92a689b gives::
+
+    ok   top chains 426/426/426/426/426, each through a lockup latch and a test_mode gate to scan_out
+    ok   21 chains of the die within 1.2% of their mean 420.9
+    Top floorplan and scan check: passed
+
+with setup WNS at slow of -0.106 ns (TNS -0.656 ns) in func and mbist and
+0.000 ns in shift and capture.
+
 The remaining func path runs through the filter bank's partial sums
 (``u_fb/partial_sum``), about 45 logic levels and a fanout of the lane offset
 through four buffers. It lies within the 0.49 ns (5%) that placement may

@@ -115,7 +115,53 @@ only, without macros or partitions.
      - 0.266
      - 15,277
      - ``sizing.rst``
+   * - mutants-2
+     - b162e2f
+     - mutants of both levels passed: partition 26 of 30 and 18 of 20, top
+       29 of 30 and 16 of 20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``mutants_exc_1.rst``
+   * - exc-place-2
+     - f888d47
+     - detailed placement of the top, six chains, ``FB_TAPS`` = 4
+     - -0.054
+     - -0.427
+     - -2.986
+     - n/a
+     - n/a
+     - not kept
+     - not kept
+     - ``exc_place_2.rst``
+   * - sizing-exc-flow
+     - 28c9a1d
+     - flow synthesis of the top at ``FB_TAPS`` = 3
+     - not run
+     - not run
+     - not run
+     - n/a
+     - n/a
+     - not kept
+     - 16,059
+     - ``sizing.rst``
+   * - exc-place-3
+     - 92a689b
+     - detailed placement of the top, five chains of 426, ``FB_TAPS`` = 3
+     - -0.106
+     - -0.656
+     - -2.988
+     - n/a
+     - n/a
+     - not kept
+     - not kept
+     - ``exc_place_2.rst``
 
-The sizing-exc row gives the chosen setting, ``FB_TAPS`` = 4. The hold of
+The sizing-exc row gives the first setting, ``FB_TAPS`` = 4, and the
+sizing-exc-flow row the final one, ``FB_TAPS`` = 3. The hold of
 exc-place-1 rests on partition views made before the partition's clock tree
 and is not yet a real figure.

@@ -19,7 +19,7 @@ with the Metal5 and TopMetal1 straps. The placed top is in
 
 ## Status
 
-Figures come from commit COMMIT and the runs in `runs/index.rst`. The
+Figures come from commit 92a689b and the runs in `runs/index.rst`. The
 design is **not signed off**: the clock trees, routing, GDS and the whole
 `signoff run` at both levels are the next work, and `signoff run` has so far
 been run only with `--only` and `--early`.
@@ -38,9 +38,9 @@ been run only with `--only` and `--early`.
 | top cells (`FB_TAPS` = 3) | 16,000 planned | 16,059 at synthesis | `runs/sizing.rst` |
 | partition utilization | 52% | 52.2% on 1560 x 1260 um | own floorplan check |
 | outline | 5:1, channels at most 50 um | 7200 x 1440 um, channels 39.84 um | own top check |
-| scan balance | every chain within 10% of the mean | 22 chains within 3.4% (419 to 439 flops) | own checks, scan shift simulation |
-| placed setup WNS, slow, func and mbist | no worse than -0.49 ns | partition +0.14 ns, top TOPWNS ns | flow, `flow/scripts/mode_timing.tcl` |
-| placed setup WNS, slow, shift and capture | no worse than -0.49 ns | partition +3.16 ns, top TOPWNS_TEST ns | flow |
+| scan balance | every chain within 10% of the mean | 21 chains within 1.2% (419 to 426 flops) | own checks, scan shift simulation |
+| placed setup WNS, slow, func and mbist | no worse than -0.49 ns | partition +0.14 ns, top -0.106 ns | flow, `flow/scripts/mode_timing.tcl` |
+| placed setup WNS, slow, shift and capture | no worse than -0.49 ns | partition +3.16 ns, top 0.000 ns | flow |
 | hold, hold buffers, IR drop, DRC, LVS, antennas | as the limits say | not yet run (no clock tree or routing) | |
 
 Known weaknesses, found by reasoning or probes and not yet fixed:
