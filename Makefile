@@ -36,6 +36,7 @@ faults:
 	signoff run signoff/dorado_exc.toml -j $(JOBS) --only faults --out $(SIGNOFF_OUT)/dorado_exc.faults
 
 -include flow/flow.mk
+-include flow/backend.mk
 -include tests/gate/gate.mk
 
 # CI

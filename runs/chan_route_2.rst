@@ -5,8 +5,11 @@ Run chan-route-2 took ``dorado_chan`` from synthesis to GDS in the ORFS
 variant ``route``, with the FIFO 60 um off the west edge (chan-route-1). It
 routed clean, with no overflow, no router violation and no antenna violation
 left, and setup met. Hold met after the tree and at global route, but the
-extraction after detailed routing shows 17 hold misses at the FIFO's byte-mask
-inputs, so the partition is not yet closed.
+extraction after detailed routing showed 17 hold misses at the FIFO's
+byte-mask inputs. A hold repair on the extracted database, finished in the
+variant ``eco``, closed them. The timing views are written from that
+database. The top's first run (exc-route-1) read views written before the
+repair, which changed no path to a port.
 
 Global route
 ------------
@@ -49,8 +52,21 @@ FIFO's byte-mask pins only::
 The path already holds a delay cell from the repair at global route. After
 routing, its last buffer drives 78 fF to the pin with a 0.20 ns slew, and the
 macro's hold time at that slew is 0.88 ns at slow. The estimate that the
-repair used gave the path 0.1 ns of margin. A hold repair on the extracted
-database is written (``chan_hold_eco.tcl``) but has not been run.
+repair used gave the path 0.1 ns of margin.
+
+Hold repair on the extraction
+-----------------------------
+
+``chan_hold_eco.tcl`` reads the final database with ``6_final.spef`` at both
+corners, repairs hold to 0.1 ns, moves only the new cells, and routes their 76
+nets again. The first try left four antenna violations on the rerouted nets,
+so the script now repairs antennas and routes once more before the fill::
+
+    [INFO RSZ-0046] Found 54 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 30 hold buffers.
+    [INFO FLW-0171] Hold ECO: 76 nets to route again.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
 
 Results
 -------
@@ -61,45 +77,56 @@ Results
    * - figure
      - after the tree
      - global route
-     - final (extracted)
+     - routed (extracted)
+     - after the hold repair (extracted)
    * - setup WNS, TNS, slow, flow SDC (ns)
      - 0.268, 0
      - 0.25, 0
      - 0.219, 0
+     - 0.222, 0
    * - setup WNS, slow, ``func.sdc`` (ns)
      - not run
      - not run
      - 0.427
+     - 0.428
    * - hold WNS, slow and fast (ns)
      - 0.113, 0.102
      - 0 violations
      - -0.158, -0.029
+     - 0.151, 0.079
    * - overflow
      - n/a
      - 0
+     - n/a
      - n/a
    * - router violations, antenna violations
      - n/a
      - n/a
      - 0, 0
+     - 0, 0
    * - standard cells (without fill)
      - 23,956
      - 24,064
      - 24,082
+     - 24,131
    * - standard cell area (mm2)
      - 0.327
      - not kept
      - 0.328
+     - 0.329
    * - utilization of the rows
      - not kept
      - not kept
-     - 58.7% (52.6% at placement)
+     - 58.7%
+     - 58.8% (52.6% at placement)
    * - hold buffers (share of cell area)
      - 1.1%
      - not kept
      - 1.19%
+     - 1.23%
 
-Clock buffers number 519. The views written from the final database, one
+Clock buffers number 519 and antenna diodes 86. The views written from the
+hold-repaired database, one
 corner to a session, give the partition's clock pin a tree path of 0.84 to
 1.87 ns at slow, 0.54 to 1.18 ns at typical and 0.37 to 0.83 ns at fast.
 
@@ -118,14 +145,22 @@ corner to a session, give the partition's clock pin a tree path of 0.84 to
      - 1 min 26 s
    * - GDS merge
      - 6 s
+   * - hold repair with two routing passes
+     - about 14 min
+   * - final report and GDS of the repaired database
+     - about 2 min
    * - timing views, three sessions
      - 41 s
 
 Not checked
 -----------
 
-- The 17 hold misses at the FIFO's ``A_BM`` inputs stand until the hold ECO is
-  run and routed again.
+- The fast-corner hold margin after the repair is 0.079 ns, below the 0.1 ns
+  asked of the repair, because the repair estimated the new nets before they
+  were routed.
+- The flow's own drop analysis in the final report gave 2.46% on one rail, with
+  its default feed points. The plan's share for the partition is 0.6%, judged
+  by signoff with the real feed points and the MBIST window, which has not run.
 - signoff has not been run on this database, so its own extraction, DRC and
   LVS are still open. The figures above come from the router's extraction.
 - The flow's own final report read one SPEF for both corners. The figures in

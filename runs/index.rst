@@ -160,8 +160,46 @@ only, without macros or partitions.
      - not kept
      - not kept
      - ``exc_place_2.rst``
+   * - chan-route-1
+     - 7606361+
+     - clock tree of the partition, global route stopped with overflow
+       (FIFO at the west edge)
+     - 0.043
+     - 0
+     - 0.100
+     - 4,031, stopped
+     - n/a
+     - 0.323
+     - not kept
+     - ``chan_route_1.rst``
+   * - chan-route-2
+     - 7606361+
+     - GDS of the partition, FIFO 60 um off the west edge, hold repaired
+       on the extraction
+     - 0.222
+     - 0
+     - 0.079
+     - 0
+     - 0
+     - 0.329
+     - 24,131
+     - ``chan_route_2.rst``
+   * - exc-route-1
+     - 92a689b+
+     - clock tree of the top on the routed partition's views, stopped in
+       repair
+     - -2.681
+     - -254.1
+     - not kept
+     - n/a
+     - n/a
+     - 0.357
+     - 21,434
+     - ``exc_route_1.rst``
 
 The sizing-exc row gives the first setting, ``FB_TAPS`` = 4, and the
 sizing-exc-flow row the final one, ``FB_TAPS`` = 3. The hold of
 exc-place-1 rests on partition views made before the partition's clock tree
-and is not yet a real figure.
+and is not yet a real figure. From chan-route-1 on, partition figures come from
+the flow SDC after the clock tree, and those of chan-route-2 from the router's
+extraction, timed one corner to a session.

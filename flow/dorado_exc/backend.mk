@@ -1,0 +1,33 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# PARTITION VIEWS
+# The top reads the finished partition's LEF, GDS and views, written one corner a session.
+CHAN_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/dorado_chan/eco
+export ADDITIONAL_GDS = $(CHAN_RESULTS)/6_final.gds
+
+export BACKEND_ROOT = $(PROJECT_DIR)
+export BACKEND_SDC = $(PROJECT_DIR)/constraints/dorado_exc/flow.sdc
+
+# CLOCK TREE
+# The trunk from the west pin to the centre crosses 3.6 mm, so repeaters go every 200 um to keep its latency
+# down. The partitions' clock pins are balanced through the clock tree paths in their views, so they are
+# clocked ahead of the top's registers by the partition's own insertion delay.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 50
+export CTS_BUF_DISTANCE = 200
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/repair_cts.tcl
+export MACRO_ADVANCE_BUFFERS = 0
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
+
+# GLOBAL ROUTE
+# The partition's abstract carries no antenna data, so diodes are put beside its pins before routing.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/partition_antenna_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# DETAILED ROUTE
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# FILL
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -10,19 +10,21 @@ March C- memory BIST on the twenty SRAM macros, and an IEEE 1149.1 TAP. It
 is built in IHP SG13G2 at 103 MHz as a channel partition (`dorado_chan`,
 placed four times) and a top (`dorado_exc`).
 
-![Placed partition dorado_chan: bank set A along the north, bank set B along the south, the FIFO at the west of the datapath band](runs/dorado_chan_place.png)
+![Routed partition dorado_chan: bank set A along the north, bank set B along the south, the FIFO at the west of the datapath band](runs/dorado_chan_route.png)
 
-The placed partition: bank set A (north, pins facing south), bank set B
-(south, pins facing north), the FIFO at the west end of the datapath band,
-with the Metal5 and TopMetal1 straps. The placed top is in
+The routed partition: bank set A (north, pins facing south), bank set B
+(south, pins facing north), the FIFO at the west end of the datapath band
+beside the pin channel, with the Metal5 and TopMetal1 straps. The placed
+partition and top are in `runs/dorado_chan_place.png` and
 `runs/dorado_exc_place.png`.
 
 ## Status
 
 Figures come from commit 92a689b and the runs in `runs/index.rst`. The
-design is **not signed off**: the clock trees, routing, GDS and the whole
-`signoff run` at both levels are the next work, and `signoff run` has so far
-been run only with `--only` and `--early`.
+design is **not signed off**: the partition has been routed to GDS in its own
+flow variant, but the top's clock tree and routing and the whole `signoff run`
+at both levels are the next work, and `signoff run` has so far been run only
+with `--only` and `--early`. Open items are listed in `signoff/pending`.
 
 | target | limit | measured | where |
 |---|---|---|---|
@@ -41,7 +43,10 @@ been run only with `--only` and `--early`.
 | scan balance | every chain within 10% of the mean | 21 chains within 1.2% (419 to 426 flops) | own checks, scan shift simulation |
 | placed setup WNS, slow, func and mbist | no worse than -0.49 ns | partition +0.14 ns, top -0.106 ns | flow, `flow/scripts/mode_timing.tcl` |
 | placed setup WNS, slow, shift and capture | no worse than -0.49 ns | partition +3.16 ns, top 0.000 ns | flow |
-| hold, hold buffers, IR drop, DRC, LVS, antennas | as the limits say | not yet run (no clock tree or routing) | |
+| partition routed (flow variant `eco`), setup / hold | no worse than 0 | setup WNS +0.222 ns slow (func +0.428), hold +0.151 ns slow and +0.079 ns fast, router DRC 0, antennas 0, overflow 0 | the flow's own reports, `runs/chan_route_2.rst` |
+| partition utilization at the final database | 52% | 58.8% of rows after the tree and hold repair (52.6% at placement) | `runs/chan_route_2.rst` |
+| hold buffers | under 10% of cell area | 1.23% (partition) | `runs/chan_route_2.rst` |
+| top clock tree and routing, IR drop, DRC and LVS decks, whole `signoff run` | as the limits say | not yet run; the top's first tree gives 5.26 ns of latency and -2.68 ns setup | `runs/exc_route_1.rst` |
 
 Known weaknesses, found by reasoning or probes and not yet fixed:
 
@@ -85,3 +90,5 @@ and the IHP SG13G2 PDK (`PDK_ROOT`), with Python 3 and NumPy for the model.
 | `make mutants` | the mutant check of the top bench |
 | `make tables cases` | regenerate the RTL tables and the bench vectors from the model |
 | `make flow-place` | both levels through detailed placement |
+| `make flow-chan-eco flow-chan-views` | the partition through clock tree, routing, hold repair and GDS, and its timing views |
+| `make scan-shift xprop` | the scan shift simulation and the four-state reset check on the placed netlists |
