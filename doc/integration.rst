@@ -56,8 +56,10 @@ Clocks and resets
   of ``s_axil_aclk`` after release is accepted.
 - ``rst_n`` is asserted asynchronously and released inside the block
   through synchronizers. ``jtag_trst_n`` resets the TAP alone and may be tied
-  to the chip TRST. What each reset does is listed in the interface
-  document (Dorado-EXC interface, Resets).
+  to the chip TRST. It reaches the TAP registers without a synchronizer, so
+  it must be released in the low phase of ``jtag_tck``, at least 10 ns before
+  the next rising edge. What each reset does is
+  listed in the interface document (Dorado-EXC interface, Resets).
 - ``test_mode`` must be held at 0 and ``scan_en`` at 0 in functional use.
 
 Abutment budgets

@@ -660,8 +660,12 @@ Partition layout
   Metal1 to Metal4 along the rest of both edges. Pins keep 25 um from the
   bank macros.
 - The FIFO macro sits at the west end of the band in MX, pins facing north
-  toward bank set A across the cell FIFO logic. The cell stream comes down
-  the free column straight to it.
+  toward bank set A across the cell FIFO logic, 60 um east of the core's
+  west edge. The cell stream comes down the free column straight to it. The
+  60 um channel west of it carries a placement blockage, so its vertical
+  tracks serve the nets between the south pins and the logic north of the
+  FIFO, which overflowed global routing with the FIFO flush against the edge
+  (run chan-route-1).
 
 Facing pin rows must be at least 120 um apart. They are 125 um from the FIFO
 to bank set A and 465 um between the bank sets.
@@ -745,13 +749,26 @@ is about 3.5 mm and starts at a partition output register.
 Clock tree
 ~~~~~~~~~~
 
-A trunk runs from ``clk`` on the west edge along the corridor to a root at
-the centre. Balanced branches run from there to the four partition clock pins
-and the top registers. The partition clock pins lie at the west end of the
-south edges, from about 0.5 mm (``u_chan2``) to 3.5 mm (``u_chan0``) from the
-root, and the nearer branches are padded to match. The insertion delay inside
-the partition comes from its timing views. We expect 2 to 3 ns of latency
-at the registers.
+The trunk is built by script before the tree builder runs. It leaves
+``clk`` on the west edge and runs along the middle of the corridor to the
+centre and on to the clock pin of ``u_chan3``, with an ``sg13g2_buf_16``
+every 500 um. Each partition clock pin has its own buffer below it, fed from
+the nearest trunk net. The top's registers hang from a buffer at the centre,
+and the tree builder makes only the trees below it (the core, the two gated
+filter bank branches, ``clk_axi`` and TCK).
+
+A partition's registers sit behind its clock pin by the mean arrival that
+its own slow timing view gives, so each partition pin must lead the top's
+registers by that much. The farthest partition sets the pace. After the tree
+is built, the register branch and the nearer partition branches are delayed
+with delay cells and buffers until every partition's registers and the top's
+meet within 50 ps at the slow corner. The divider of ``clk_axi`` takes an
+earlier net of the register branch through its own buffer, so that the AXI
+registers meet the core's in spite of the divider flop and the clock mux.
+This puts the registers about 4.5 ns behind ``clk``, against the 2 to 3 ns
+first planned, because the trunk to ``u_chan3`` is 5.6 mm long and the
+partition's own tree takes about 2 ns at slow. Port budgets count from the
+mean arrival, so the latency itself costs no timing.
 
 Layers
 ~~~~~~

@@ -10,29 +10,71 @@ CHAN_ECO_FLOW = $(subst FLOW_VARIANT=route,FLOW_VARIANT=eco,$(CHAN_ROUTE_FLOW))
 CHAN_FINAL = $(FLOW_WORK)/results/ihp-sg13g2/dorado_chan/eco
 EXC_ROUTE_FLOW = $(BACKEND_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dorado_exc/backend.mk
 EXC_ROUTED = $(FLOW_WORK)/results/ihp-sg13g2/dorado_exc/route
+EXC_ECO_FLOW = $(subst FLOW_VARIANT=route,FLOW_VARIANT=eco,$(EXC_ROUTE_FLOW))
+EXC_FINAL = $(FLOW_WORK)/results/ihp-sg13g2/dorado_exc/eco
+EXC_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(CHAN_FINAL)/dorado_chan_slow.lib
+EXC_FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(CHAN_FINAL)/dorado_chan_fast.lib
 
-.PHONY: flow-chan-route flow-chan-gds flow-chan-eco flow-chan-views flow-exc-route flow-exc-gds flow-chan-picture \
+.PHONY: flow-chan-route flow-chan-gds flow-chan-eco flow-chan-views flow-exc-route flow-exc-gds flow-exc-eco flow-chan-picture \
   flow-exc-picture
 
 # PARTITION
-flow-chan-route:
+# The variant starts from a copy of the placed base variant, taken again when the placement's key changes. A change
+# to the backend settings or hooks removes the variant's stages from the clock tree on.
+CHAN_ROUTE_INPUTS = flow/dorado_chan/backend.mk $(addprefix flow/scripts/,repair_cts.tcl chan_layers_route.tcl)
+CHAN_STAGE_DIRS = results logs reports objects
+
+flow-chan-route: flow-chan-place
+	@seed=$$(cat $(KEYS)/chan_place); \
+	if [ "$$seed" != "$$(cat $(KEYS)/chan_route_seed 2>/dev/null)" ]; then \
+	  for dir in $(CHAN_STAGE_DIRS); do \
+	    rm -rf $(FLOW_WORK)/$$dir/ihp-sg13g2/dorado_chan/route; \
+	    [ ! -d $(FLOW_WORK)/$$dir/ihp-sg13g2/dorado_chan/base ] || \
+	      cp -a $(FLOW_WORK)/$$dir/ihp-sg13g2/dorado_chan/base $(FLOW_WORK)/$$dir/ihp-sg13g2/dorado_chan/route; \
+	  done; \
+	  rm -f $(CHAN_ROUTED)/dorado_chan*.lef $(CHAN_ROUTED)/dorado_chan*.lib $(KEYS)/chan_route; \
+	  echo $$seed > $(KEYS)/chan_route_seed; \
+	fi; \
+	key=$$( { echo $$seed; cat $(CHAN_ROUTE_INPUTS); } | sha1sum | cut -c1-40 ); \
+	if [ "$$key" != "$$(cat $(KEYS)/chan_route 2>/dev/null)" ]; then \
+	  rm -f $(CHAN_ROUTED)/4_* $(CHAN_ROUTED)/5_* $(CHAN_ROUTED)/6_*; rm -rf $(CHAN_FINAL); \
+	fi; \
+	echo $$key > $(KEYS)/chan_route.next
 	$(CHAN_ROUTE_FLOW) route
+	mv $(KEYS)/chan_route.next $(KEYS)/chan_route
 
 flow-chan-gds: flow-chan-route
 	$(CHAN_ROUTE_FLOW) finish
 
-# Hold is repaired once more on the router's extraction, and the result is finished in the variant eco.
+# The routed database is repaired once more on its own extraction, one corner a session, and finished in the
+# variant eco: clock sinks and chain end latches, slew and capacitance, then hold at slow and at fast.
+ECO_SETTINGS = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 ECO_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules \
+  ECO_CLOCK=clk_core ECO_HOLD_MARGIN=0.05 FASTROUTE_TCL=flow/scripts/fastroute.tcl MIN_ROUTING_LAYER=Metal2 \
+  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
+ECO_REPAIR = openroad -no_init -threads $(BACKEND_THREADS) -exit flow/scripts/eco_repair.tcl
+
+# $(1) routed results, $(2) ECO results, $(3) level, $(4) slow libraries, $(5) fast libraries, $(6) top layer,
+# $(7) layer script for global routing
+define eco_stage
+	mkdir -p $(2)
+	rm -f $(2)/eco_nets.txt
+	$(ECO_SETTINGS) ECO_CORNER=slow ECO_LIBS="$(4)" ECO_ODB=$(1)/6_final.odb ECO_EXTRACT=1 ECO_SPEF=$(2)/eco.spef \
+	  $(ECO_REPAIR)
+	$(ECO_SETTINGS) ECO_CORNER=slow ECO_LIBS="$(4)" ECO_ODB=$(1)/6_final.odb ECO_OUT=$(2)/eco_slow.odb ECO_EXTRACT=0 \
+	  ECO_SPEF=$(2)/eco.spef ECO_SDC=constraints/$(3)/flow.sdc ECO_FIXES="clock latch design hold" \
+	  ECO_TOUCHED=$(2)/eco_nets.txt $(ECO_REPAIR)
+	$(ECO_SETTINGS) ECO_CORNER=fast ECO_LIBS="$(5)" ECO_ODB=$(2)/eco_slow.odb ECO_OUT=$(2)/eco_fast.odb ECO_EXTRACT=0 \
+	  ECO_SPEF=$(2)/eco.spef ECO_SDC=constraints/$(3)/flow.sdc ECO_FIXES="hold" ECO_TOUCHED=$(2)/eco_nets.txt $(ECO_REPAIR)
+	$(ECO_SETTINGS) ECO_LIBS="$(4)" ECO_ODB=$(2)/eco_fast.odb ECO_DIR=$(2) ECO_TOUCHED=$(2)/eco_nets.txt MAX_ROUTING_LAYER=$(6) \
+	  LAYERS_TCL=$(7) openroad -no_init -threads $(BACKEND_THREADS) -exit flow/scripts/eco_route.tcl
+	cp $(1)/6_final.sdc $(2)/6_1_fill.sdc
+	cp $(1)/6_final.sdc $(2)/6_final.sdc
+endef
+
 flow-chan-eco: flow-chan-gds $(CHAN_FINAL)/6_final.gds
 
-$(CHAN_FINAL)/6_final.gds: $(CHAN_ROUTED)/6_final.odb
-	mkdir -p $(CHAN_FINAL)
-	SLOW_LIBS="$(CHECK_LIBS)" FAST_LIBS="$(FAST_LIBS)" ECO_ODB=$(CHAN_ROUTED)/6_final.odb ECO_SPEF=$(CHAN_ROUTED)/6_final.spef \
-	  ECO_SDC=$(CHAN_ROUTED)/6_final.sdc ECO_DIR=$(CHAN_FINAL) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
-	  FASTROUTE_TCL=flow/scripts/fastroute.tcl LAYERS_TCL=flow/scripts/chan_layers_route.tcl \
-	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
-	  openroad -no_init -threads $(BACKEND_THREADS) -exit flow/scripts/chan_hold_eco.tcl
-	cp $(CHAN_ROUTED)/6_final.sdc $(CHAN_FINAL)/6_1_fill.sdc
-	cp $(CHAN_ROUTED)/6_final.sdc $(CHAN_FINAL)/6_final.sdc
+$(CHAN_FINAL)/6_final.gds: $(CHAN_ROUTED)/6_final.odb flow/scripts/eco_repair.tcl flow/scripts/eco_route.tcl
+	$(call eco_stage,$(CHAN_ROUTED),$(CHAN_FINAL),dorado_chan,$(CHECK_LIBS),$(FAST_LIBS),Metal5,flow/scripts/chan_layers_route.tcl)
 	$(CHAN_ECO_FLOW) do-6_report do-gds
 
 # One openroad session a corner, from the finished database and its own extraction. The library takes its corner's
@@ -43,7 +85,9 @@ VIEW_LIBS_typ = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_2
   $(SRAM_LIB)/RM_IHPSG13_2P_1024x32_c2_bm_bist_typ_1p20V_25C.lib \
   $(SRAM_LIB)/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 
-flow-chan-views: flow-chan-eco
+flow-chan-views: flow-chan-eco $(CHAN_FINAL)/dorado_chan_fast.lib
+
+$(CHAN_FINAL)/dorado_chan_fast.lib: $(CHAN_FINAL)/6_final.gds flow/scripts/chan_views.tcl
 	$(foreach corner,slow typ fast,VIEW_CORNER=$(corner) VIEW_LIBS="$(VIEW_LIBS_$(corner))" \
 	  VIEW_ODB=$(CHAN_FINAL)/6_final.odb VIEW_SDC=$(CHAN_FINAL)/6_final.sdc VIEW_DIR=$(CHAN_FINAL) \
 	  VIEW_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules \
@@ -56,6 +100,12 @@ flow-exc-route: flow-chan-views
 flow-exc-gds: flow-exc-route
 	$(EXC_ROUTE_FLOW) finish
 
+flow-exc-eco: flow-exc-gds $(EXC_FINAL)/6_final.gds
+
+$(EXC_FINAL)/6_final.gds: $(EXC_ROUTED)/6_final.odb flow/scripts/eco_repair.tcl flow/scripts/eco_route.tcl
+	$(call eco_stage,$(EXC_ROUTED),$(EXC_FINAL),dorado_exc,$(EXC_SLOW_LIBS),$(EXC_FAST_LIBS),TopMetal1,)
+	$(EXC_ECO_FLOW) do-6_report do-gds
+
 # ROUTED PICTURES
 # The routed level is drawn offscreen with every net, and cut to 32 colours to stay small.
 ROUTE_PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -gui -threads 1 flow/scripts/route_picture.tcl
@@ -64,6 +114,6 @@ flow-chan-picture: flow-chan-eco
 	PICTURE_ODB=$(CHAN_FINAL)/6_final.odb PICTURE_PNG=$(FLOW_WORK)/dorado_chan_route.png PICTURE_WIDTH=1400 $(ROUTE_PICTURE)
 	convert $(FLOW_WORK)/dorado_chan_route.png -colors 32 PNG8:runs/dorado_chan_route.png
 
-flow-exc-picture: flow-exc-gds
-	PICTURE_ODB=$(EXC_ROUTED)/6_final.odb PICTURE_PNG=$(FLOW_WORK)/dorado_exc_route.png PICTURE_WIDTH=2400 $(ROUTE_PICTURE)
+flow-exc-picture: flow-exc-eco
+	PICTURE_ODB=$(EXC_FINAL)/6_final.odb PICTURE_PNG=$(FLOW_WORK)/dorado_exc_route.png PICTURE_WIDTH=2400 $(ROUTE_PICTURE)
 	convert $(FLOW_WORK)/dorado_exc_route.png -colors 32 PNG8:runs/dorado_exc_route.png

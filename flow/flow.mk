@@ -108,18 +108,20 @@ check-exc-floorplan: flow-exc-place
 early-chan: flow-chan-gp
 	signoff run signoff/dorado_chan.toml -j 4 --early $(CHAN_RESULTS)/3_3_place_gp.odb --out build/signoff/dorado_chan.early
 
-# CI has the top's synthesized netlist, with the partition's views from its placement. The placed top times
-# more endpoints, so it is judged too where the top has been placed.
+# CI has the top's synthesized netlist, with the partition's views from its placement in place of the routed
+# ones that the whole run reads. The placed top times more endpoints, so it is judged too where it has been placed.
 flow-exc-synth: flow-chan-abstract
 	$(check_exc_keys)
 	$(EXC_FLOW) synth
 	$(call keep_keys,exc)
 
 early-exc: flow-exc-synth
-	signoff run signoff/dorado_exc.toml -j 4 --early $(EXC_RESULTS)/1_2_yosys.v --out build/signoff/dorado_exc.early
+	signoff run signoff/dorado_exc.toml -j 4 --early $(EXC_RESULTS)/1_2_yosys.v -D chan=$(CHAN_RESULTS) \
+	  --out build/signoff/dorado_exc.early
 
 early-exc-placed: flow-exc-place
-	signoff run signoff/dorado_exc.toml -j 4 --early $(EXC_RESULTS)/3_place.odb --out build/signoff/dorado_exc.early_placed
+	signoff run signoff/dorado_exc.toml -j 4 --early $(EXC_RESULTS)/3_place.odb -D chan=$(CHAN_RESULTS) \
+	  --out build/signoff/dorado_exc.early_placed
 
 # LAYOUT PICTURES
 # OpenROAD draws each placed level offscreen, and the picture is cut to 32 colours to stay small.

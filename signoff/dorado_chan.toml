@@ -1,10 +1,16 @@
 include = "signoff/dorado_chan.limits.toml"
 design = "designs/dorado_chan.json"
 
+[vars]
+power_run = "mbist"
+power_mode = "mbist"
+power_window = "mbist"
+
+# The routed partition is the hold-repaired database of the variant eco. Its synthesis is the base variant's.
 [files]
-synth = "build/flow/results/ihp-sg13g2/dorado_chan/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/dorado_chan/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/dorado_chan/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/dorado_chan/route/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/dorado_chan/eco/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/dorado_chan/eco/6_final.gds"
 
 # MODES
 [[mode]]
@@ -60,6 +66,29 @@ name = ["*"]
 modes = ["func", "mbist", "shift", "capture"]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "Asserted asynchronously and released through u_reset_sync."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "Test mode bypasses u_reset_sync, so rst_n is the tester's reset and is timed as an input of the tester clock."
+
+# POWER
+# All-macro MBIST is the heavier load and the signed-off window. The full-load window is run with
+# -D power_run=workload -D power_mode=func -D power_window=load and held to the same share. The partition is
+# fed at its TopMetal1 supply pins.
+[power]
+workload = "test=$power_run"
+mode = "$power_mode"
+from_ns = "${power_window}_from_ns"
+to_ns = "${power_window}_to_ns"
 
 # SCAN
 [[inserted]]

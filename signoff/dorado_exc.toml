@@ -2,12 +2,16 @@ include = "signoff/dorado_exc.limits.toml"
 design = "designs/dorado_exc.json"
 
 [vars]
-chan = "build/flow/results/ihp-sg13g2/dorado_chan/base"
+chan = "build/flow/results/ihp-sg13g2/dorado_chan/eco"
+chan_report = "build/signoff/dorado_chan/report.json"
+power_run = "mbist"
+power_mode = "mbist"
+power_window = "mbist"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/dorado_exc/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/dorado_exc/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/dorado_exc/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/dorado_exc/route/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/dorado_exc/route/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/dorado_exc/route/6_final.gds"
 
 # MODES
 [[mode]]
@@ -25,6 +29,56 @@ sdc = ["constraints/dorado_exc/shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/dorado_exc/capture.sdc"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_chan*.rst_n"]
+modes = ["func", "mbist"]
+reason = "Each partition releases rst_n through its own cell_reset_sync, which is checked at the partition level."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "Released through cell_reset_sync in the core, AXI and TCK domains. The clock divider takes the synchronized core reset."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "Test mode bypasses every reset synchronizer, so rst_n is the tester's reset and is timed as an input of the tester clock."
+
+[[crossing]]
+scheme = "other"
+from = ["jtag_trst_n"]
+reason = "IEEE 1149.1 TRST clears the TAP registers directly, without a synchronizer. Its path is bounded by the 9.708 ns maximum delay in the SDC, and the integration notes ask for its release in the low phase of TCK, at least 10 ns before the rising edge, so that no TAP register samples it near an edge."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.control", "u_mbist.mbist_done"]
+reason = "MBIST start and select enter clk_core through cell_sync, and the controller takes the start edge a cycle later so that select has settled. Done returns to TCK through u_done_sync."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.mbist_fail"]
+reason = "The fail bits are loaded as done rises and held until the next test. The TAP status passes them only once done has come through u_done_sync."
+
+# POWER
+# All-macro MBIST is the heavier load and the signed-off window. The full-load window is run with
+# -D power_run=workload -D power_mode=func -D power_window=load, and with -D chan_report naming the partition's own
+# full-load report, and held to the same share. The die is fed at five
+# TopMetal2 taps per rail, one in the middle of each fifth of its length, on the straps nearest its centre line.
+[power]
+workload = "test=$power_run"
+mode = "$power_mode"
+from_ns = "${power_window}_from_ns"
+to_ns = "${power_window}_to_ns"
+sources.VDD = [["TopMetal2", 720.0, 701.34], ["TopMetal2", 2160.0, 701.34], ["TopMetal2", 3600.0, 701.34],
+               ["TopMetal2", 5040.0, 701.34], ["TopMetal2", 6480.0, 701.34]]
+sources.VSS = [["TopMetal2", 720.0, 751.34], ["TopMetal2", 2160.0, 751.34], ["TopMetal2", 3600.0, 751.34],
+               ["TopMetal2", 5040.0, 751.34], ["TopMetal2", 6480.0, 751.34]]
 
 # SCAN
 [[inserted]]
@@ -44,6 +98,7 @@ name = "dorado_chan"
 lef = "$chan/dorado_chan.lef"
 gds = "$chan/6_final.gds"
 lib = { slow = "$chan/dorado_chan_slow.lib", typical = "$chan/dorado_chan_typ.lib", fast = "$chan/dorado_chan_fast.lib" }
+report = "$chan_report"
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"

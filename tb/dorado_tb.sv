@@ -23,6 +23,7 @@ module dorado_tb;
 
     localparam int MBIST_LIMIT = 50000;
     localparam int MARCH_OPERATIONS = 2 * 10 * 1024;
+    localparam int MBIST_MARGIN = 256;  // clk cycles left out at each end of the MBIST power window
     localparam int CELLS_PER_SYMBOL = 1512;
     localparam int ODD_SYMBOL_LIMIT = 2000;
 
@@ -30,8 +31,8 @@ module dorado_tb;
     real         period_ns = 9.708;
     logic        clk = 1'b0;
     logic        jtag_tck = 1'b0;
-    logic        rst_n = 1'b0;
-    logic        jtag_trst_n = 1'b0;
+    logic        rst_n = 1'b1;
+    logic        jtag_trst_n = 1'b1;
     logic        test_mode = 1'b0;
     logic [63:0] cycle = '0;
     string       test = "workload";
@@ -42,6 +43,14 @@ module dorado_tb;
         void'($value$plusargs("period_ns=%f", period_ns));
         test_mode = (test == "test_mode");
         forever #(period_ns / 2.0) clk = ~clk;
+    end
+
+    // Both resets fall 1 ns after start. A reset that is low from time zero has no falling edge, and a register
+    // whose clock is stopped in reset (the AXI domain) would keep its random power-up state in simulation.
+    initial begin
+        #1.0;
+        rst_n = 1'b0;
+        jtag_trst_n = 1'b0;
     end
 
     // TCK runs at 50 ns from an offset that keeps its edges off the core clock grid
@@ -198,7 +207,10 @@ module dorado_tb;
         if (reset_cycles > 2 || (released && !rst_n)) begin
             if (cell_tready !== 4'h0)
                 fail($sformatf("tready %b in reset", cell_tready));
-            if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0)
+            // In simulation an asynchronous reset acts on its edge. From a random start the AXI reset can be low
+            // already, and s_axil_aclk is stopped in reset, so the AXI registers take the first reset only at the
+            // first s_axil_aclk edge. Their ready outputs are judged in later resets.
+            if (released && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))
                 fail("AXI4-Lite ready high in reset");
             if (!test_mode && s_axil_aclk !== 1'b0)
                 fail("s_axil_aclk runs in reset");
@@ -611,16 +623,20 @@ module dorado_tb;
         int          count = 0;
         int          frames = 200;
         real         rate;
+        realtime     from_ns;
         prepare("workload");
         launch();
         while (!u_samples.comparing() && !u_samples.done())
             @(negedge clk);
+        from_ns = $realtime;
         repeat (frames * 103) begin
             @(negedge clk);
             count += int'(m_samp_tvalid);
         end
         rate = real'(count) / (real'(frames * 103) * period_ns) * 1000.0;
         $display("FIGURE out_msps %0.4f", rate);
+        $display("FIGURE load_from_ns %0.1f", from_ns);
+        $display("FIGURE load_to_ns %0.1f", $realtime);
         complete("workload");
         stop_all();
     endtask
@@ -631,16 +647,37 @@ module dorado_tb;
         logic [31:0] result;
         logic [63:0] start;
         logic [63:0] stop;
+        realtime     from_ns;
+        realtime     to_ns;
+        realtime     scan_ns;
+        realtime     running_ns;    // start of the last status scan that read done low
         u_jtag.reset_logic();
         tap_idcode("mbist");
         start = cycle;
         tap_control(5'b11111, captured);
+
+        // Power window
+        // BIST_EN reaches every macro about 5 cycles after the update, and the March elements then take
+        // MARCH_OPERATIONS cycles. The window ends before the byte-mask check, which runs on the FIFO macros only.
+        // Its end margin is longer than a status scan, which lets the check below see done still low after it.
+        from_ns = $realtime + MBIST_MARGIN * period_ns;
+        to_ns = $realtime + (MARCH_OPERATIONS - MBIST_MARGIN) * period_ns;
+
         u_jtag.load(MBIST_STATUS);
-        do
+        running_ns = $realtime;
+        do begin
+            scan_ns = $realtime;
             tap_status(status, 1'b0);
-        while (!status[0] && cycle - start < 2 * MBIST_LIMIT);
+            if (!status[0])
+                running_ns = scan_ns;
+        end while (!status[0] && cycle - start < 2 * MBIST_LIMIT);
         stop = cycle;
         $display("FIGURE mbist_cycles %0d", stop - start);
+        $display("FIGURE mbist_from_ns %0.1f", from_ns);
+        $display("FIGURE mbist_to_ns %0.1f", to_ns);
+        if (running_ns < to_ns)
+            fail($sformatf("MBIST may have ended at %0.1f ns, before the power window closes at %0.1f ns", running_ns,
+                           to_ns));
         if (!status[0])
             fail($sformatf("MBIST not done after %0d cycles", stop - start));
         if (status[21:1] !== 21'h0)

@@ -6,3 +6,18 @@ source constraints/dorado_exc/ports.sdc
 # The flow view times every mode at once, so test_mode, scan_en and the MBIST enable stay free and shift paths get hold repair too.
 set_input_delay {*}$core_edge -max $scan_share [get_ports test_mode]
 set_input_delay {*}$core_edge -min 0.0 [get_ports test_mode]
+
+# STATIC MODE PIN
+# test_mode is held by case analysis in every sign-off mode, so no path starts at it there. Left free here for
+# the shift paths' sake, it would send timing repair after its fanout of several thousand pins.
+set_false_path -from [get_ports test_mode]
+
+# AXI CLOCK HOLD
+# With both corners loaded, clk_axi takes the slow corner's latency up to its divider at the fast corner too,
+# which shows hold misses of several ns between clk_core and clk_axi that sign-off, one corner at a time, does
+# not see. Hold between the two is left out of the flow view and repaired on the routed database in sessions of
+# one corner (ECO_CORNER set), which keep it.
+if {![info exists ::env(ECO_CORNER)]} {
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_axi]
+  set_false_path -hold -from [get_clocks clk_axi] -to [get_clocks clk_core]
+}

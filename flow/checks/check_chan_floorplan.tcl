@@ -130,10 +130,24 @@ if {[llength [array names macro]] == 5} {
   } else {
     fail "facing pin rows only [format %.1f $bank_gap] um (banks) and [format %.1f $fifo_gap] um (FIFO) apart"
   }
-  if {[$fifo_box yMin] > $band_bottom && [$fifo_box yMax] < $band_top && [$fifo_box xMin] - [$core xMin] <= [ord::microns_to_dbu 1.0]} {
-    pass "FIFO in the band at the west edge"
+  # The FIFO stands 60 um off the west edge, leaving a routing channel that no cell may fill.
+  set fifo_offset [um [expr {[$fifo_box xMin] - [$core xMin]}]]
+  if {[$fifo_box yMin] > $band_bottom && [$fifo_box yMax] < $band_top && abs($fifo_offset - 60.0) <= 1.0} {
+    pass "FIFO in the band, [format %.1f $fifo_offset] um off the west edge"
   } else {
-    fail "FIFO outside the band or away from the west edge"
+    fail "FIFO outside the band or [format %.1f $fifo_offset] um off the west edge, not 60 um"
+  }
+  set channel_blocked 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] <= [$core xMin] && [$box xMax] >= [$fifo_box xMin] && [$box yMin] <= [$fifo_box yMin] && [$box yMax] >= [$fifo_box yMax]} {
+      set channel_blocked 1
+    }
+  }
+  if {$channel_blocked} {
+    pass "placement blockage over the channel west of the FIFO"
+  } else {
+    fail "no placement blockage covers the channel west of the FIFO"
   }
 }
 

@@ -1,8 +1,5 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
-# FLOORPLAN
-export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/chan_macros_route.tcl
-
 export BACKEND_ROOT = $(PROJECT_DIR)
 export BACKEND_SDC = $(PROJECT_DIR)/constraints/dorado_chan/flow.sdc
 

@@ -9,14 +9,18 @@ export BACKEND_ROOT = $(PROJECT_DIR)
 export BACKEND_SDC = $(PROJECT_DIR)/constraints/dorado_exc/flow.sdc
 
 # CLOCK TREE
-# The trunk from the west pin to the centre crosses 3.6 mm, so repeaters go every 200 um to keep its latency
-# down. The partitions' clock pins are balanced through the clock tree paths in their views, so they are
-# clocked ahead of the top's registers by the partition's own insertion delay.
+# The trunk from the west pin runs along the corridor to the centre and on to u_chan3, built by hand with a
+# strong buffer every 500 um. The builder makes only the trees below it, for the top's registers. Each
+# partition pin is then clocked ahead of the top's registers by the mean arrival that its slow view gives.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/exc_clock_trunk.tcl
+export TRUNK_SPACING = 500
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/repair_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/exc_clock_balance.tcl
+export CLOCK_DELAY_CELL = sg13g2_dlygate4sd3_1
+export CHAN_LATENCY_FILE = $(CHAN_RESULTS)/dorado_chan_slow_latency.txt
 export MACRO_ADVANCE_BUFFERS = 0
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.1

@@ -64,8 +64,19 @@ place_at $macro(bank_b_1) $east_x $core_bottom MX
 # about as much band below it towards bank set B.
 set fifo_pin_gap 125.0
 set fifo_y [expr {$north_y - $fifo_pin_gap - [macro_height $macro(fifo)]}]
-place_at $macro(fifo) $core_left $fifo_y MX
+
+# WEST ROUTING CHANNEL
+# Flush with the west edge, the FIFO cut the free column in two, and every net between the south pins and the
+# logic north of the FIFO crossed it or went round its east end. Global routing overflowed over the FIFO, where
+# Metal2 and Metal4 are blocked and Metal5 runs across. The FIFO stands 60 um east of the core's west edge, and a
+# placement blockage keeps that channel free of cells so that its vertical tracks serve those nets.
+set fifo_channel 60.0
+place_at $macro(fifo) [expr {$core_left + $fifo_channel}] $fifo_y MX
 
 foreach role [dict keys $roles] {
   $macro($role) setPlacementStatus FIRM
 }
+
+set fifo_box [$macro(fifo) getBBox]
+set halo [ord::microns_to_dbu 20.0]
+odb::dbBlockage_create $block [$core xMin] [expr {[$fifo_box yMin] - $halo}] [$fifo_box xMin] [expr {[$fifo_box yMax] + $halo}]

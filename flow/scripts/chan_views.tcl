@@ -5,8 +5,12 @@ foreach lib $::env(VIEW_LIBS) {
 read_db $::env(VIEW_ODB)
 
 # PARASITICS
+# The extraction reaches the timer only through a SPEF. Without one every driver is left unannotated, and the
+# views came out with 0.55 ns too little clock latency at slow.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(VIEW_RULES)
+write_spef $::env(VIEW_DIR)/views_${corner}.spef
+read_spef $::env(VIEW_DIR)/views_${corner}.spef
 
 # CONSTRAINTS
 # The view is written without the ports' driving cells, because write_timing_model would count the clock
@@ -35,3 +39,10 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$design.lef
 }
 report_clock_latency
+
+# MEAN ARRIVAL
+# The top balances each partition's clock pin against its own registers by this figure.
+source /opt/signoff/sdc.tcl
+set latency_file [open $::env(VIEW_DIR)/${design}_${corner}_latency.txt w]
+puts $latency_file [format %.4f [mean_clock_arrival clk_core]]
+close $latency_file

@@ -1,0 +1,176 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set ::coarse_master [$db findMaster $::env(CLOCK_DELAY_CELL)]
+set ::fine_master [$db findMaster sg13g2_buf_2]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Puts one delay cell at the head of the branch that starts at inst's input, next to inst.
+proc delay_branch {inst master name} {
+  set input [$inst findITerm A]
+  set source_net [$input getNet]
+  set delay_net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $delay_net setSigType CLOCK
+  lassign [$inst getLocation] x y
+  set cell [odb::dbInst_create [ord::get_db_block] $master $name]
+  $cell setLocation [expr {$x - [ord::microns_to_dbu 6.0]}] $y
+  $cell setPlacementStatus PLACED
+  [$cell findITerm A] connect $source_net
+  [$cell findITerm X] connect $delay_net
+  $input disconnect
+  $input connect $delay_net
+}
+
+proc pin_arrival {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+source /opt/signoff/sdc.tcl
+
+# TARGETS
+# A partition's registers sit the view's mean arrival behind its clock pin, so each pin must lead the top's
+# registers by that much. The branch that is late sets the pace, and the others are delayed to meet it.
+set chan_latency [string trim [read [open $::env(CHAN_LATENCY_FILE)]]]
+set ::tolerance 0.05
+set added 0
+proc registers_and_reach {latency} {
+  upvar reach reach
+  estimate_parasitics -placement
+  set latest 0.0
+  for {set index 0} {$index < 4} {incr index} {
+    set reach($index) [expr {[pin_arrival u_chan$index/clk] + $latency}]
+    set latest [expr {max($latest, $reach($index))}]
+  }
+  return [list [mean_clock_arrival clk_core slow] $latest]
+}
+
+# A gap is filled with delay cells first and buffers after. Each round measures the cell's delay on the branch,
+# and up to four more that fit in the rest of the gap then go in at once. The first buffer behind a delay cell
+# also speeds the delay cell up, so a round's measure can be low. A delay cell is tried only where the gap is
+# over 1 ns, because it alone gives about 0.7 ns at the slow corner.
+proc fill_gap {buffer_name prefix gap_script} {
+  upvar added added block block
+  foreach {master floor} [list $::coarse_master 1.0 $::fine_master 0.0] {
+    set gap [uplevel 1 $gap_script]
+    set step 0.0
+    while {$gap > $::tolerance && $added < 300} {
+      if {$step == 0.0} {
+        if {$gap < $floor} {
+          break
+        }
+        set count 1
+      } else {
+        set count [expr {min(4, int(floor($gap / $step)))}]
+        if {$count == 0} {
+          break
+        }
+      }
+      for {set cell 0} {$cell < $count} {incr cell} {
+        delay_branch [$block findInst $buffer_name] $master ${prefix}_$added
+        incr added
+      }
+      set before $gap
+      set gap [uplevel 1 $gap_script]
+      set step [expr {($before - $gap) / $count}]
+      utl::info FLW 171 [format "%s: %d x %s, gap %.3f to %.3f ns." $buffer_name $count [$master getName] $before $gap]
+      if {$step <= 0.0} {
+        utl::error FLW 166 "Delay cells on $buffer_name do not move its arrival."
+      }
+    }
+  }
+}
+
+proc balance_partitions {} {
+  uplevel 1 {
+    for {set index 0} {$index < 4} {incr index} {
+      fill_gap clk_chan_buf_$index clk_chan${index}_delay {
+        lassign [registers_and_reach $chan_latency] registers latest
+        expr {$registers - $reach($index)}
+      }
+    }
+  }
+}
+
+lassign [registers_and_reach $chan_latency] registers latest
+fill_gap clk_regs_buf clk_regs_delay {
+  lassign [registers_and_reach $chan_latency] registers latest
+  expr {$latest - $registers}
+}
+balance_partitions
+
+# AXI CLOCK
+# clk_axi comes from the divider flop through the clock mux, so its registers trail clk_core's by the flop and
+# the mux. The divider and the mux's test input get a buffer of their own beside the divider, fed from the
+# earlier net of the register branch whose arrival makes up that lag most closely.
+estimate_parasitics -placement
+set lag [expr {[mean_clock_arrival clk_axi slow] - [mean_clock_arrival clk_core slow]}]
+set divider_clock ""
+foreach inst [$block getInsts] {
+  if {[string match u_clocks/clk_half* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    set divider_clock [$inst findITerm CLK]
+    set divider $inst
+  }
+}
+if {$divider_clock eq ""} {
+  utl::error FLW 168 "No clock divider flop under u_clocks."
+}
+if {$lag < $::tolerance} {
+  utl::error FLW 170 [format "clk_axi leads clk_core by %.3f ns before the divider moves." [expr {-$lag}]]
+}
+# The mux moves beside the divider, whose weak output would otherwise drive the wire between them.
+set mux [$block findInst u_clocks/u_axi_clock_mux/u_mux]
+lassign [$divider getLocation] divider_x divider_y
+$mux setLocation [expr {$divider_x + [ord::microns_to_dbu 8.0]}] $divider_y
+set test_input [$mux findITerm A1]
+set wanted [expr {[pin_arrival [$divider getName]/CLK] - $lag}]
+set axi_net [odb::dbNet_create $block clk_axi_source]
+$axi_net setSigType CLOCK
+set axi_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] clk_axi_source_buf]
+$axi_buffer setLocation $divider_x [expr {$divider_y + [ord::microns_to_dbu 4.0]}]
+$axi_buffer setPlacementStatus PLACED
+[$axi_buffer findITerm X] connect $axi_net
+foreach iterm [list $divider_clock $test_input] {
+  $iterm disconnect
+  $iterm connect $axi_net
+}
+set best ""
+foreach net [$block getNets] {
+  if {![string match clk_trunk_* [$net getName]] && ![string match clk_regs_delay_* [$net getName]]} {
+    continue
+  }
+  [$axi_buffer findITerm A] connect $net
+  estimate_parasitics -placement
+  set arrival [pin_arrival [$divider getName]/CLK]
+  if {$best eq "" || abs($arrival - $wanted) < abs($best_arrival - $wanted)} {
+    set best $net
+    set best_arrival $arrival
+  }
+  [$axi_buffer findITerm A] disconnect
+}
+[$axi_buffer findITerm A] connect $best
+estimate_parasitics -placement
+utl::info FLW 167 [format "AXI clock: lag %.3f ns, divider fed from %s, lag now %.3f ns." $lag [$best getName] \
+  [expr {[mean_clock_arrival clk_axi slow] - [mean_clock_arrival clk_core slow]}]]
+
+# The AXI buffer loads the register branch a little, so the partitions are checked once more.
+balance_partitions
+
+estimate_parasitics -placement
+set registers [mean_clock_arrival clk_core slow]
+utl::info FLW 164 [format "Clock balance: %d delay cells, top registers at %.3f ns, partition latency %.3f ns." \
+  $added $registers $chan_latency]
+for {set index 0} {$index < 4} {incr index} {
+  utl::info FLW 165 [format "u_chan%d clock pin at %.3f ns, its registers at about %.3f ns." $index \
+    [pin_arrival u_chan$index/clk] [expr {[pin_arrival u_chan$index/clk] + $chan_latency}]]
+}
+
+source [file join [file dirname [info script]] repair_cts.tcl]
