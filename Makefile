@@ -38,6 +38,7 @@ faults:
 -include flow/flow.mk
 -include flow/backend.mk
 -include tests/gate/gate.mk
+-include flow/signoff.mk
 
 # CI
 check-function: bench mutants coverage faults

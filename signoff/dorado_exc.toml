@@ -8,10 +8,11 @@ power_run = "mbist"
 power_mode = "mbist"
 power_window = "mbist"
 
+# The routed top is the repaired database of the variant eco.
 [files]
 synth = "build/flow/results/ihp-sg13g2/dorado_exc/route/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/dorado_exc/route/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/dorado_exc/route/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/dorado_exc/eco/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/dorado_exc/eco/6_final.gds"
 
 # MODES
 [[mode]]

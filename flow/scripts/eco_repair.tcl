@@ -47,6 +47,17 @@ proc driver_of {net} {
   return ""
 }
 
+# The net at the head of a clock tree: its driver is no tree buffer.
+proc tree_root {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
 proc distance {inst x y} {
   lassign [$inst getLocation] inst_x inst_y
   return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
@@ -56,7 +67,8 @@ set fixes $::env(ECO_FIXES)
 
 # CLOCK SINKS ON BRANCH NETS
 # The tree builder leaves a few registers on nets that also drive clock buffers, where the wire to them is long
-# and their clock slew breaks the 150 ps limit. Each moves to the nearest leaf net.
+# and their clock slew breaks the 150 ps limit. Each moves to the nearest leaf net of the same tree, since a
+# leaf of a gated tree would change its function.
 if {"clock" in $fixes} {
   set leaves {}
   set branches {}
@@ -88,12 +100,19 @@ if {"clock" in $fixes} {
         continue
       }
       lassign [$inst getLocation] x y
+      set root [tree_root $net]
       set nearest ""
       foreach leaf $leaves {
+        if {[tree_root $leaf] ne $root} {
+          continue
+        }
         set leaf_driver [driver_of $leaf]
         if {$nearest eq "" || [distance $leaf_driver $x $y] < [distance [driver_of $nearest] $x $y]} {
           set nearest $leaf
         }
+      }
+      if {$nearest eq ""} {
+        continue
       }
       $iterm disconnect
       $iterm connect $nearest
@@ -107,7 +126,7 @@ if {"clock" in $fixes} {
 
 # CHAIN END LATCHES
 # An end latch launches scan_out and must stay within 0.5 ns of the mean register arrival. Its buffer takes the
-# clock net within 300 um whose arrival brings the latch nearest 0.1 ns ahead of the mean.
+# net of its own tree, within 300 um, whose arrival brings the latch nearest 0.1 ns ahead of the mean.
 if {"latch" in $fixes} {
   set target [expr {[mean_clock_arrival [lindex $::env(ECO_CLOCK) 0]] - 0.1}]
   foreach buffer [$block getInsts] {
@@ -124,6 +143,7 @@ if {"latch" in $fixes} {
       }
     }
     lassign [$buffer getLocation] x y
+    set root [tree_root $old_net]
     set best $old_net
     set best_error [expr {abs([get_property [get_pins $latch_pin] arrival_max_rise] - $target)}]
     foreach net [$block getNets] {
@@ -131,7 +151,8 @@ if {"latch" in $fixes} {
         continue
       }
       set driver [driver_of $net]
-      if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || [distance $driver $x $y] > [ord::microns_to_dbu 300.0]} {
+      if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || [distance $driver $x $y] > [ord::microns_to_dbu 300.0]
+          || [tree_root $net] ne $root} {
         continue
       }
       $input disconnect

@@ -1,0 +1,445 @@
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# SETTINGS
+# Run from the repository root once both levels have a whole sign-off run:
+#   sta -no_init -no_splash -exit flow/scripts/flat_timing.tcl
+# FLAT_CHAN_DIR and FLAT_EXC_DIR name the sign-off folders, FLAT_MODES, FLAT_CORNERS and FLAT_INSTANCES narrow
+# or rename the run, FLAT_UNANNOTATED takes patterns of nets that may lack parasitics, and FLAT_OUT takes the
+# session logs. The last line is FLAT PASS, FLAT FAIL with the count of failing endpoints (exit 1), or FLAT ERROR
+# when a session could not run (exit 2).
+set script [file normalize [info script]]
+cd [setting FLAT_ROOT [pwd]]
+set chan_dir [setting FLAT_CHAN_DIR build/signoff/dorado_chan]
+set exc_dir [setting FLAT_EXC_DIR build/signoff/dorado_exc]
+set out_dir [setting FLAT_OUT build/flat]
+set modes [setting FLAT_MODES "func mbist shift capture"]
+set corners [setting FLAT_CORNERS "slow fast"]
+set instances [setting FLAT_INSTANCES "u_chan0 u_chan1 u_chan2 u_chan3"]
+
+# CORNERS
+# Sign-off names each parasitics file after the kit's standard-cell corner. The SRAMs' fast view is
+# characterized at -55 C, against -40 C for the cells.
+set kit_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set cell_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
+set sram_corners {slow slow_1p08V_125C fast fast_1p32V_m55C}
+
+proc corner_inputs {corner} {
+  global kit_lib sram_lib cell_corners sram_corners chan_dir exc_dir
+  set cells [dict get $cell_corners $corner]
+  set srams [dict get $sram_corners $corner]
+  return [dict create \
+    libs [list $kit_lib/sg13g2_stdcell_$cells.lib \
+      $sram_lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_$srams.lib \
+      $sram_lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$srams.lib] \
+    chan_netlist $chan_dir/layout/final.v \
+    exc_netlist $exc_dir/layout/final.v \
+    chan_spef $chan_dir/parasitics/$cells.spef \
+    exc_spef $exc_dir/parasitics/$cells.spef]
+}
+
+proc mode_inputs {mode} {
+  return [list constraints/dorado_exc/$mode.sdc constraints/dorado_chan/$mode.sdc]
+}
+
+# ALL SESSIONS
+# Each mode and corner is timed in a session of its own, because generated clocks mix corners when several are
+# loaded and OpenSTA cannot drop a mode's constraints.
+if {![info exists ::env(FLAT_MODE)]} {
+  set missing {}
+  foreach corner $corners {
+    if {![dict exists $cell_corners $corner]} {
+      puts "FLAT ERROR unknown corner $corner"
+      exit 2
+    }
+    dict for {key value} [corner_inputs $corner] {
+      foreach file $value {
+        if {![file exists $file] && $file ni $missing} {
+          lappend missing $file
+        }
+      }
+    }
+  }
+  foreach mode $modes {
+    foreach file [mode_inputs $mode] {
+      if {![file exists $file]} {
+        lappend missing $file
+      }
+    }
+  }
+  foreach file $missing {
+    puts "missing $file"
+  }
+  if {[llength $missing]} {
+    puts "FLAT ERROR [llength $missing] input files missing"
+    exit 2
+  }
+
+  file mkdir $out_dir
+  set rows {}
+  set errors {}
+  set misses 0
+  foreach mode $modes {
+    foreach corner $corners {
+      set ::env(FLAT_MODE) $mode
+      set ::env(FLAT_CORNER) $corner
+      set ::env(FLAT_CLOCKS) [expr {$mode eq [lindex $modes 0]}]
+      set log $out_dir/${mode}_$corner.log
+      set start [clock seconds]
+      set status [catch {exec sta -no_init -no_splash -exit $script >& $log}]
+      set channel [open $log]
+      set text [read $channel]
+      close $channel
+      puts $text
+      puts "$mode $corner: [expr {[clock seconds] - $start}] s, log $log"
+      if {$status || ![regexp -line {^SLACK (\S+) (\S+) (.*)$} $text -> - - figures]} {
+        lappend errors "$mode $corner"
+        lappend rows [list $mode $corner - - - - - -]
+        continue
+      }
+      lappend rows [list $mode $corner {*}$figures]
+      incr misses [expr {[lindex $figures 2] + [lindex $figures 5]}]
+    }
+  }
+
+  # SUMMARY
+  puts ""
+  set columns "%-8s %-6s %10s %11s %7s %10s %11s %7s"
+  puts [format $columns mode corner "setup WNS" "setup TNS" misses "hold WNS" "hold THS" misses]
+  foreach row $rows {
+    puts [format $columns {*}$row]
+  }
+  if {[llength $errors]} {
+    puts "FLAT ERROR no result from [join $errors {, }]"
+    exit 2
+  }
+  if {$misses} {
+    puts "FLAT FAIL $misses misses"
+    exit 1
+  }
+  puts "FLAT PASS"
+  exit 0
+}
+
+# ONE SESSION
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set inputs [corner_inputs $corner]
+
+# The timer takes puts into a capture too, so a capture still open is ended before the message.
+proc stop {message} {
+  global mode corner
+  puts -nonewline [sta::redirect_string_end]
+  puts "ERROR $mode $corner: $message"
+  exit 2
+}
+
+proc ns {seconds} {
+  return [format %.3f [expr {$seconds * 1e9}]]
+}
+
+foreach file [concat {*}[dict values $inputs] [mode_inputs $mode]] {
+  if {![file exists $file]} {
+    stop "missing $file"
+  }
+}
+
+# LIBRARIES AND NETLISTS
+foreach lib [dict get $inputs libs] {
+  read_liberty $lib
+}
+read_verilog [dict get $inputs chan_netlist]
+read_verilog [dict get $inputs exc_netlist]
+if {[catch {link_design -no_black_boxes dorado_exc} linked] || !$linked} {
+  stop "dorado_exc does not link: $linked"
+}
+
+# Every copy of the partition, and no other, must be named in FLAT_INSTANCES.
+set found {}
+set children [[sta::top_instance] child_iterator]
+while {[$children has_next]} {
+  set child [$children next]
+  if {[[$child cell] name] eq "dorado_chan"} {
+    lappend found [get_full_name $child]
+    set inner [$child child_iterator]
+    set empty [expr {![$inner has_next]}]
+    $inner finish
+    if {$empty} {
+      stop "[get_full_name $child] is empty, so the partition netlist was not read"
+    }
+  }
+}
+$children finish
+foreach instance $instances {
+  if {$instance ni $found} {
+    stop "$instance is not an instance of dorado_chan (found: $found)"
+  }
+}
+foreach instance $found {
+  if {$instance ni $instances} {
+    stop "$instance is not in FLAT_INSTANCES, so its parasitics would be missing"
+  }
+}
+
+# PARASITICS
+# The reader warns once for each name it cannot place. Only the first few are shown, and the annotation check
+# below decides.
+proc read_parasitics {file args} {
+  sta::redirect_string_begin
+  set failed [catch {read_spef {*}$args $file} message]
+  set log [sta::redirect_string_end]
+  if {$failed} {
+    stop "read_spef [concat $args $file]: $message"
+  }
+  set warnings [regexp -all -inline -line {^Warning.*$} $log]
+  foreach warning [lrange $warnings 0 4] {
+    puts $warning
+  }
+  puts "read_spef [concat $args $file]: [llength $warnings] warnings"
+}
+
+read_parasitics [dict get $inputs exc_spef]
+foreach instance $instances {
+  read_parasitics [dict get $inputs chan_spef] -path $instance
+}
+
+# Drivers that sign-off left without parasitics are accepted only where nothing loads their net (unused SRAM
+# outputs, the tree's dummy loads) or where FLAT_UNANNOTATED names the net.
+proc loads {pin} {
+  set count 0
+  set connected [$pin connected_pin_iterator]
+  while {[$connected has_next]} {
+    set other [$connected next]
+    if {[$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} {
+      incr count
+    }
+  }
+  $connected finish
+  return $count
+}
+
+set allowed [setting FLAT_UNANNOTATED ""]
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set unannotated {}
+set driven 0
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found (\d+) } $line]} {
+    continue
+  }
+  set name [string trim $line]
+  if {$name eq ""} {
+    continue
+  }
+  if {[string first / $name] < 0} {
+    set pin [[sta::top_instance] find_pin $name]
+  } else {
+    set pin [sta::find_pin $name]
+  }
+  if {$pin eq "NULL" || $pin eq ""} {
+    stop "report_parasitic_annotation names $name, which is not a pin"
+  }
+  incr driven
+  if {![loads $pin]} {
+    continue
+  }
+  set net [get_full_name [$pin net]]
+  set listed 0
+  foreach pattern $allowed {
+    if {[string match $pattern $net]} {
+      set listed 1
+    }
+  }
+  if {!$listed} {
+    lappend unannotated $net
+  }
+}
+set unannotated [lsort -unique $unannotated]
+puts "parasitics: $driven drivers without parasitics, [llength $unannotated] loaded nets among them"
+if {[llength $unannotated]} {
+  foreach net [lrange $unannotated 0 19] {
+    puts "  unannotated $net"
+  }
+  stop "[llength $unannotated] loaded nets have no parasitics"
+}
+
+# Runs a script at global level with the timer's messages captured, and stops on an error or a warning.
+proc checked {label script} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel #0 $script} message]
+  set log [sta::redirect_string_end]
+  puts -nonewline $log
+  if {$failed} {
+    stop "$label: $message"
+  }
+  if {[regexp -line {^Warning.*$} $log warning]} {
+    stop "$label: $warning"
+  }
+}
+
+# CONSTRAINTS
+# The top's mode SDC is read as sign-off reads it, with the tree built so that at_mean_arrival measures it. In
+# the flat design the mean also counts the partitions' registers, so port budgets start from a slightly
+# different edge than in the top's own run. The SDC's set_load comes after the parasitics, so the top's SPEF is
+# read again to time the load.
+set ::clock_tree_built 1
+set top_sdc constraints/dorado_exc/$mode.sdc
+checked $top_sdc {source $top_sdc}
+set_propagated_clock [all_clocks]
+read_parasitics [dict get $inputs exc_spef]
+checked "partition constraints" {source [file join [file dirname $script] flat_constraints.tcl]}
+
+# clk_tck shares no period with clk_core, and every search would say so again.
+suppress_msg 1010
+
+# SLACK
+set setup_wns [sta::worst_slack_cmd max]
+set setup_tns [sta::total_negative_slack_cmd max]
+set setup_misses [sta::endpoint_violation_count max]
+set hold_wns [sta::worst_slack_cmd min]
+set hold_tns [sta::total_negative_slack_cmd min]
+set hold_misses [sta::endpoint_violation_count min]
+puts ""
+puts "$mode $corner: setup WNS [ns $setup_wns] ns, TNS [ns $setup_tns] ns, $setup_misses endpoints failing"
+puts "$mode $corner: hold WNS [ns $hold_wns] ns, THS [ns $hold_tns] ns, $hold_misses endpoints failing"
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+
+# PARTITION BOUNDARY
+# The worst path from the top's registers into each copy, and from each copy back to the top's registers.
+proc inside {pin} {
+  global instances
+  foreach instance $instances {
+    if {[string match $instance/* [get_full_name $pin]]} {
+      return $instance
+    }
+  }
+  return ""
+}
+
+set top_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[inside $pin] eq ""} {
+    lappend top_clock_pins $pin
+  }
+}
+set top_data_pins {}
+foreach pin [all_registers -data_pins] {
+  if {[inside $pin] eq ""} {
+    lappend top_data_pins $pin
+  }
+}
+
+puts ""
+puts [format "%-8s %-4s %-5s %9s  %s" instance way check "slack ns" "startpoint -> endpoint"]
+set worst {}
+foreach instance $instances {
+  set partition_inputs [get_pins -filter "direction == input" $instance/*]
+  set partition_outputs [get_pins -filter "direction == output" $instance/*]
+  foreach way {in out} {
+    foreach {check delay} {setup max hold min} {
+      if {$way eq "in"} {
+        set path_ends [find_timing_paths -from $top_clock_pins -through $partition_inputs -path_delay $delay \
+          -group_path_count 1 -sort_by_slack]
+      } else {
+        set path_ends [find_timing_paths -through $partition_outputs -to $top_data_pins -path_delay $delay \
+          -group_path_count 1 -sort_by_slack]
+      }
+      if {![llength $path_ends]} {
+        puts [format "%-8s %-4s %-5s %9s  %s" $instance $way $check - "no path"]
+        continue
+      }
+      set path_end [lindex $path_ends 0]
+      set slack [get_property $path_end slack]
+      set from [get_property $path_end startpoint]
+      set to [get_property $path_end endpoint]
+      puts [format "%-8s %-4s %-5s %9.3f  %s -> %s" $instance $way $check $slack \
+        [get_full_name $from] [get_full_name $to]]
+      if {![dict exists $worst $check] || $slack < [lindex [dict get $worst $check] 0]} {
+        dict set worst $check [list $slack $from $to $delay]
+      }
+    }
+  }
+}
+
+# A path end lasts only until the next search, so the worst paths are found again to report them.
+foreach check {setup hold} {
+  if {[dict exists $worst $check]} {
+    lassign [dict get $worst $check] slack from to delay
+    puts ""
+    puts "worst $check path across a partition boundary"
+    report_checks -from $from -to $to -path_delay $delay -format full_clock_expanded
+  }
+}
+
+# CLOCK ARRIVAL
+# Arrivals at register clock pins are taken midway between early and late, as the port budgets take them.
+proc arrival {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]} {
+    stop "no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc arrival_row {label pins} {
+  if {![llength $pins]} {
+    stop "no clk_core register in $label"
+  }
+  set times {}
+  foreach pin $pins {
+    lappend times [arrival $pin]
+  }
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  puts [format "%-8s %9d %8.3f %8.3f %8.3f %8.3f" $label [llength $pins] $low $mean $high [expr {$high - $low}]]
+}
+
+if {[setting FLAT_CLOCKS 0]} {
+  set groups [dict create top {}]
+  foreach instance $instances {
+    dict set groups $instance {}
+  }
+  set every {}
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    set group [inside $pin]
+    if {$group eq ""} {
+      set group top
+    }
+    dict lappend groups $group $pin
+    lappend every $pin
+  }
+  puts ""
+  puts "clk_core insertion delay at $corner (ns)"
+  puts [format "%-8s %9s %8s %8s %8s %8s" group registers min mean max skew]
+  dict for {group pins} $groups {
+    arrival_row $group $pins
+  }
+  arrival_row all $every
+
+  puts ""
+  puts "clk_core at each partition clock pin (ns, at the cells that the pin drives)"
+  foreach instance $instances {
+    set times {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $instance/clk]] {
+      if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+        lappend times [format %.3f [arrival $pin]]
+      }
+    }
+    if {![llength $times]} {
+      stop "$instance/clk drives nothing"
+    }
+    puts [format "%-8s %s" $instance [join [lsort -real $times] " "]]
+  }
+}
+
+puts ""
+puts "SLACK $mode $corner [ns $setup_wns] [ns $setup_tns] $setup_misses [ns $hold_wns] [ns $hold_tns] $hold_misses"
