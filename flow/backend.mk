@@ -47,34 +47,34 @@ flow-chan-gds: flow-chan-route
 	$(CHAN_ROUTE_FLOW) finish
 
 # The routed database is repaired once more on its own extraction, one corner a session, and finished in the
-# variant eco: clock sinks and chain end latches, slew and capacitance, then hold at slow and at fast.
+# variant eco: clock sinks and chain end latches, slew and capacitance, then hold at slow and at fast. Each
+# session routes its own edits.
 ECO_SETTINGS = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 ECO_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules \
   ECO_CLOCK=clk_core ECO_HOLD_MARGIN=0.05 FASTROUTE_TCL=flow/scripts/fastroute.tcl MIN_ROUTING_LAYER=Metal2 \
-  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
+  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" CHAN_LATENCY_FILE=$(CHAN_FINAL)/dorado_chan_slow_latency.txt
 ECO_REPAIR = openroad -no_init -threads $(BACKEND_THREADS) -exit flow/scripts/eco_repair.tcl
 
 # $(1) routed results, $(2) ECO results, $(3) level, $(4) slow libraries, $(5) fast libraries, $(6) top layer,
-# $(7) layer script for global routing
+# $(7) layer script for global routing, $(8) fixes at slow
 define eco_stage
 	mkdir -p $(2)
-	rm -f $(2)/eco_nets.txt
 	$(ECO_SETTINGS) ECO_CORNER=slow ECO_LIBS="$(4)" ECO_ODB=$(1)/6_final.odb ECO_EXTRACT=1 ECO_SPEF=$(2)/eco.spef \
 	  $(ECO_REPAIR)
 	$(ECO_SETTINGS) ECO_CORNER=slow ECO_LIBS="$(4)" ECO_ODB=$(1)/6_final.odb ECO_OUT=$(2)/eco_slow.odb ECO_EXTRACT=0 \
-	  ECO_SPEF=$(2)/eco.spef ECO_SDC=constraints/$(3)/flow.sdc ECO_FIXES="clock latch design hold" \
-	  ECO_TOUCHED=$(2)/eco_nets.txt $(ECO_REPAIR)
-	$(ECO_SETTINGS) ECO_CORNER=fast ECO_LIBS="$(5)" ECO_ODB=$(2)/eco_slow.odb ECO_OUT=$(2)/eco_fast.odb ECO_EXTRACT=0 \
-	  ECO_SPEF=$(2)/eco.spef ECO_SDC=constraints/$(3)/flow.sdc ECO_FIXES="hold" ECO_TOUCHED=$(2)/eco_nets.txt $(ECO_REPAIR)
-	$(ECO_SETTINGS) ECO_LIBS="$(4)" ECO_ODB=$(2)/eco_fast.odb ECO_DIR=$(2) ECO_TOUCHED=$(2)/eco_nets.txt MAX_ROUTING_LAYER=$(6) \
-	  LAYERS_TCL=$(7) openroad -no_init -threads $(BACKEND_THREADS) -exit flow/scripts/eco_route.tcl
+	  ECO_SPEF=$(2)/eco.spef ECO_SDC=constraints/$(3)/flow.sdc ECO_FIXES="$(8)" ECO_DIR=$(2) ECO_FILL=0 \
+	  MAX_ROUTING_LAYER=$(6) LAYERS_TCL=$(7) $(ECO_REPAIR)
+	$(ECO_SETTINGS) ECO_CORNER=fast ECO_LIBS="$(5)" ECO_ODB=$(2)/eco_slow.odb ECO_OUT=$(2)/6_1_fill.odb ECO_EXTRACT=0 \
+	  ECO_SPEF=$(2)/eco.spef ECO_SDC=constraints/$(3)/flow.sdc ECO_FIXES="hold" ECO_DIR=$(2) ECO_FILL=1 \
+	  MAX_ROUTING_LAYER=$(6) LAYERS_TCL=$(7) $(ECO_REPAIR)
+	ECO_ODB=$(2)/6_1_fill.odb openroad -no_init -exit flow/scripts/eco_names.tcl
 	cp $(1)/6_final.sdc $(2)/6_1_fill.sdc
 	cp $(1)/6_final.sdc $(2)/6_final.sdc
 endef
 
 flow-chan-eco: flow-chan-gds $(CHAN_FINAL)/6_final.gds
 
-$(CHAN_FINAL)/6_final.gds: $(CHAN_ROUTED)/6_final.odb flow/scripts/eco_repair.tcl flow/scripts/eco_route.tcl
-	$(call eco_stage,$(CHAN_ROUTED),$(CHAN_FINAL),dorado_chan,$(CHECK_LIBS),$(FAST_LIBS),Metal5,flow/scripts/chan_layers_route.tcl)
+$(CHAN_FINAL)/6_final.gds: $(CHAN_ROUTED)/6_final.odb flow/scripts/eco_repair.tcl flow/scripts/eco_names.tcl
+	$(call eco_stage,$(CHAN_ROUTED),$(CHAN_FINAL),dorado_chan,$(CHECK_LIBS),$(FAST_LIBS),Metal5,flow/scripts/chan_layers_route.tcl,clock latch design hold)
 	$(CHAN_ECO_FLOW) do-6_report do-gds
 
 # One openroad session a corner, from the finished database and its own extraction. The library takes its corner's
@@ -102,8 +102,8 @@ flow-exc-gds: flow-exc-route
 
 flow-exc-eco: flow-exc-gds $(EXC_FINAL)/6_final.gds
 
-$(EXC_FINAL)/6_final.gds: $(EXC_ROUTED)/6_final.odb flow/scripts/eco_repair.tcl flow/scripts/eco_route.tcl
-	$(call eco_stage,$(EXC_ROUTED),$(EXC_FINAL),dorado_exc,$(EXC_SLOW_LIBS),$(EXC_FAST_LIBS),TopMetal1,)
+$(EXC_FINAL)/6_final.gds: $(EXC_ROUTED)/6_final.odb flow/scripts/eco_repair.tcl flow/scripts/eco_names.tcl
+	$(call eco_stage,$(EXC_ROUTED),$(EXC_FINAL),dorado_exc,$(EXC_SLOW_LIBS),$(EXC_FAST_LIBS),TopMetal1,,clock latch design hold)
 	$(EXC_ECO_FLOW) do-6_report do-gds
 
 # ROUTED PICTURES

@@ -249,12 +249,16 @@ module chan_cell_fifo (
 
   // CHECKS
   // An odd cell never lands on a word of the previous symbol that is still
-  // unread, and an even one only goes into an empty ring.
+  // unread, and an even one only goes into an empty ring. Checked out of
+  // reset only, since a simulation from a random start meets the first
+  // clock edge before the registers have taken their reset.
   always @(posedge clk) begin
-    assert (!(store && write_parity && stored_symbols != 2'd0) || {1'b0, write_count[10:2]} < odd_limit)
-      else $error("chan_cell_fifo: odd cell %0d overruns the unread symbol", write_count);
-    assert (!(store && !write_parity) || stored_symbols == 2'd0)
-      else $error("chan_cell_fifo: even cell %0d stored over a held symbol", write_count);
+    if (rst_n) begin
+      assert (!(store && write_parity && stored_symbols != 2'd0) || {1'b0, write_count[10:2]} < odd_limit)
+        else $error("chan_cell_fifo: odd cell %0d overruns the unread symbol", write_count);
+      assert (!(store && !write_parity) || stored_symbols == 2'd0)
+        else $error("chan_cell_fifo: even cell %0d stored over a held symbol", write_count);
+    end
   end
 
 endmodule

@@ -363,10 +363,13 @@ module chan_mapper (
   end
 
   // CHECKS
-  // Every symbol of the 2K mode has exactly 1512 data carriers.
+  // Every symbol of the 2K mode has exactly 1512 data carriers. Checked out
+  // of reset only, as in the cell FIFO.
   always @(posedge clk) begin
-    assert (!(walking && walk_index == LAST_INDEX) || cell_count == DATA_CELLS)
-      else $error("chan_mapper: symbol %0d has %0d data carriers", symbol, cell_count);
+    if (rst_n) begin
+      assert (!(walking && walk_index == LAST_INDEX) || cell_count == DATA_CELLS)
+        else $error("chan_mapper: symbol %0d has %0d data carriers", symbol, cell_count);
+    end
   end
 
 endmodule

@@ -93,6 +93,27 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch ends each top chain and sits where a chain passes between clk_core and clk_axi registers"
 
+# REGISTER PORT
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]", "s_axil_rdata[20]", "s_axil_rdata[24]", "s_axil_rdata[25]",
+         "s_axil_rdata[26]", "s_axil_rdata[27]", "s_axil_rdata[29]"]
+reason = "the port answers OKAY or SLVERR only, so bit 0 of each response is 0, and no register of the map holds these read data bits, which read as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_wdata[13]",
+         "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]",
+         "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]",
+         "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]",
+         "s_axil_wstrb[3]"]
+reason = "registers are whole words, so the byte offset is not decoded, and no writable register holds these data bits; wstrb[3] enables only bits 31 to 24, which none holds"
+
+# CLOCK OFFSETS
+[[timing.offset]]
+name = ["u_clocks/clk_half*"]
+reason = "the clk_axi divider is clocked ahead of the top's registers by design, so that the AXI registers behind the divider flop and the clock mux meet clk_core's mean arrival; its only port path is the rst_n bypass in test mode"
+
 # MACROS
 [[macro]]
 name = "dorado_chan"

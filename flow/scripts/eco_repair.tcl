@@ -24,8 +24,14 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source /opt/signoff/sdc.tcl
 
-# Fill comes out so that new cells find room, and goes back in after routing.
+# The edits sit inside one incremental global route, which then routes the changed nets, so each session
+# routes its own edits. Fill comes out so that new cells find room, and goes back in after the last session.
+source $::env(FASTROUTE_TCL)
+if {$::env(LAYERS_TCL) ne ""} {
+  source $::env(LAYERS_TCL)
+}
 remove_fillers
+global_route -start_incremental
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getMaster]
@@ -68,7 +74,7 @@ set fixes $::env(ECO_FIXES)
 # CLOCK SINKS ON BRANCH NETS
 # The tree builder leaves a few registers on nets that also drive clock buffers, where the wire to them is long
 # and their clock slew breaks the 150 ps limit. Each moves to the nearest leaf net of the same tree, since a
-# leaf of a gated tree would change its function.
+# leaf of a gated tree would change its function, that drives fewer than the fanout limit of 8.
 if {"clock" in $fixes} {
   set leaves {}
   set branches {}
@@ -103,7 +109,7 @@ if {"clock" in $fixes} {
       set root [tree_root $net]
       set nearest ""
       foreach leaf $leaves {
-        if {[tree_root $leaf] ne $root} {
+        if {[tree_root $leaf] ne $root || [llength [$leaf getITerms]] > 8} {
           continue
         }
         set leaf_driver [driver_of $leaf]
@@ -169,9 +175,114 @@ if {"latch" in $fixes} {
       touch $old_net
       touch $best
     }
+
+    # Where no net of its tree comes late enough, buffers go in ahead of the latch's own buffer.
+    set early [expr {$target - [get_property [get_pins $latch_pin] arrival_max_rise]}]
+    for {set count 0} {$early > 0.1 && $count < 12} {incr count} {
+      set source_net [$input getNet]
+      set delay_net [odb::dbNet_create $block [$buffer getName]_delay_${count}_net]
+      $delay_net setSigType CLOCK
+      set cell [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] [$buffer getName]_delay_$count]
+      $cell setLocation [expr {$x - [ord::microns_to_dbu 6.0]}] $y
+      $cell setPlacementStatus PLACED
+      [$cell findITerm A] connect $source_net
+      [$cell findITerm X] connect $delay_net
+      $input disconnect
+      $input connect $delay_net
+      touch $source_net
+      set early [expr {$target - [get_property [get_pins $latch_pin] arrival_max_rise]}]
+      set best_error [expr {abs($early)}]
+    }
     utl::info FLW 182 [format "%s fed from %s, latch %.3f ns from %.3f ns." [$buffer getName] [$best getName] \
       $best_error $target]
   }
+}
+
+# PARTITION CLOCK PINS
+# The tree step balances the partitions' clock pins on estimated wires. On the routed trunk they spread by
+# 0.8 ns, so each partition's registers are brought back to the top's mean: an early branch gets buffers ahead
+# of its pin buffer, and a late one loses cells of its delay chain.
+if {"clock" in $fixes && [$block findInst clk_chan_buf_0] ne "NULL"} {
+  set chan_latency [string trim [read [open $::env(CHAN_LATENCY_FILE)]]]
+  set buffer_master [$db findMaster sg13g2_buf_2]
+  set added 0
+  for {set index 0} {$index < 4} {incr index} {
+    set pin_buffer [$block findInst clk_chan_buf_$index]
+    set first_gap [expr {[mean_clock_arrival clk_core] - [get_property [get_pins u_chan$index/clk] arrival_max_rise] - $chan_latency}]
+    set gap $first_gap
+    while {$gap < -0.05} {
+      set input [$pin_buffer findITerm A]
+      set cell [driver_of [$input getNet]]
+      if {$cell eq "" || ![string match clk_chan${index}_delay_* [$cell getName]]} {
+        break
+      }
+      set upstream [[$cell findITerm A] getNet]
+      set old_net [$input getNet]
+      $input disconnect
+      $input connect $upstream
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $old_net
+      touch $upstream
+      set gap [expr {[mean_clock_arrival clk_core] - [get_property [get_pins u_chan$index/clk] arrival_max_rise] - $chan_latency}]
+    }
+    while {$gap > 0.05 && $added < 100} {
+      set input [$pin_buffer findITerm A]
+      set source_net [$input getNet]
+      set delay_net [odb::dbNet_create $block clk_chan${index}_eco_$added]
+      $delay_net setSigType CLOCK
+      lassign [$pin_buffer getLocation] x y
+      set cell [odb::dbInst_create $block $buffer_master clk_chan${index}_eco_delay_$added]
+      $cell setLocation [expr {$x - [ord::microns_to_dbu 6.0]}] $y
+      $cell setPlacementStatus PLACED
+      [$cell findITerm A] connect $source_net
+      [$cell findITerm X] connect $delay_net
+      $input disconnect
+      $input connect $delay_net
+      touch $source_net
+      incr added
+      set gap [expr {[mean_clock_arrival clk_core] - [get_property [get_pins u_chan$index/clk] arrival_max_rise] - $chan_latency}]
+    }
+    utl::info FLW 187 [format "u_chan%d registers %.3f ns against the top's mean, now %.3f ns." $index \
+      [expr {-$first_gap}] [expr {-$gap}]]
+  }
+}
+
+# MACRO INPUT SLEW
+# The SRAM inputs allow 0.6 ns of slew at slow, and a few small buffers drive them over 350 um of wire. Each
+# driver of such a pin is swapped for a stronger one of its kind until the slew is below 0.5 ns.
+if {"design" in $fixes} {
+  set swapped 0
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin_name "[$macro getName]/[[$iterm getMTerm] getName]"
+      set driver [driver_of $net]
+      while {$driver ne "" && [get_property [get_pins $pin_name] slew_max] > 0.5} {
+        if {![regexp {^(sg13g2_\w+?)_(\d+)$} [[$driver getMaster] getName] -> kind size]} {
+          break
+        }
+        set stronger ""
+        foreach next {2 4 8 16} {
+          if {$next > $size && [$db findMaster ${kind}_$next] ne "NULL"} {
+            set stronger [$db findMaster ${kind}_$next]
+            break
+          }
+        }
+        if {$stronger eq ""} {
+          break
+        }
+        $driver swapMaster $stronger
+        incr swapped
+      }
+    }
+  }
+  utl::info FLW 188 "$swapped drivers of macro inputs swapped for stronger cells."
 }
 
 # REPAIRS
@@ -207,13 +318,30 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-set list_file [open $::env(ECO_TOUCHED) a]
-foreach name [dict keys $touched] {
-  puts $list_file $name
-}
-close $list_file
 utl::info FLW 183 "ECO at $corner: [dict size $touched] nets to route again."
 foreach kind {max min} {
   utl::info FLW 184 [format "ECO at %s, %s: worst slack %.3f ns." $corner $kind [expr {[sta::worst_slack_cmd $kind] * 1e9}]]
 }
+
+# ROUTE
+dict for {name unused} $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+set route_args [list -output_drc $::env(ECO_DIR)/eco_route_${corner}_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# Rerouted nets can break the antenna rule again, so diodes go in and the router passes once more.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+if {$::env(ECO_FILL)} {
+  filler_placement $::env(FILL_CELLS)
+}
+global_connect
+check_antennas
 write_db $::env(ECO_OUT)
