@@ -765,10 +765,12 @@ with delay cells and buffers until every partition's registers and the top's
 meet within 50 ps at the slow corner. The divider of ``clk_axi`` takes an
 earlier net of the register branch through its own buffer, so that the AXI
 registers meet the core's in spite of the divider flop and the clock mux.
-This puts the registers about 4.5 ns behind ``clk``, against the 2 to 3 ns
-first planned, because the trunk to ``u_chan3`` is 5.6 mm long and the
-partition's own tree takes about 2 ns at slow. Port budgets count from the
-mean arrival, so the latency itself costs no timing.
+This puts the registers 4.9 ns behind ``clk`` at slow (run exc-route-2),
+against the 2 to 3 ns first planned, because the trunk to ``u_chan3`` is
+5.6 mm long and the partition's own tree takes 1.76 ns at slow. Port budgets
+count from the mean arrival, so the latency itself costs no timing. The ECO
+brings the partitions back to the top's mean on the extraction, since the
+routed trunk is faster than its estimate.
 
 Layers
 ~~~~~~
@@ -1035,3 +1037,12 @@ The bench has these runs, each compared with the reference model:
      - register access and channel start with ``test_mode`` high, the AXI
        domain on ``clk`` and ``rst_n`` acting through the bypassed
        synchronizers
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a299ff2, after the first full pass took both
+levels through routing, GDS and the whole sign-off run in every mode. From
+then on an RTL change needs a reason from a report, a review or a failing
+test, and is recorded in ``runs/``. The outline of both levels (1560 x 1260 um
+and 7200 x 1440 um) is frozen with it.

@@ -196,6 +196,30 @@ only, without macros or partitions.
      - 0.357
      - 21,434
      - ``exc_route_1.rst``
+   * - chan-route-3
+     - a299ff2
+     - GDS of the partition after five ECO rounds, whole sign-off:
+       27 checks pass, ``electrical`` and ``record`` fail
+     - 0.278
+     - 0
+     - 0.003
+     - 0
+     - 0
+     - 0.328
+     - 24,112
+     - ``chan_route_3.rst``
+   * - exc-route-2
+     - a299ff2
+     - GDS of the top with the hand-built trunk and the ECO, whole
+       sign-off (see the record)
+     - 0.189
+     - 0
+     - 0.039
+     - 0
+     - 0
+     - 0.375
+     - 23,865
+     - ``exc_route_2.rst``
 
 The sizing-exc row gives the first setting, ``FB_TAPS`` = 4, and the
 sizing-exc-flow row the final one, ``FB_TAPS`` = 3. The hold of
@@ -203,3 +227,7 @@ exc-place-1 rests on partition views made before the partition's clock tree
 and is not yet a real figure. From chan-route-1 on, partition figures come from
 the flow SDC after the clock tree, and those of chan-route-2 from the router's
 extraction, timed one corner to a session.
+The figures of chan-route-3 and exc-route-2 come from the whole sign-off
+runs, with sign-off's own extraction and the mode SDCs. WNS is the worst
+setup slack of all modes at slow, and hold the worst of all modes and
+corners. The top's slack is timed through the partition's Liberty views.
