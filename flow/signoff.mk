@@ -59,14 +59,14 @@ handoff:
 # WHOLE SIGN-OFF
 # Every level is built from the checkout to GDS, signed off whole, and checked by the project's own scripts on
 # the final layouts. It takes hours and stays out of CI. A failed step does not stop the next ones, except that
-# nothing is judged without a finished build. The full-load window runs through the same configurations, with
-# the partition's own full-load report standing in for its power at the top.
+# nothing is judged without a finished build. The full-load window runs through the same configurations. The
+# partition's is a whole run, because the top takes a partition's power only from a whole run's report.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS = $(SIGNOFF_OUT)/make
 SIGNOFF_BUILD = flow-chan-views flow-exc-eco
-LOAD_ARGS = --only power,ir -D power_run=workload -D power_mode=func -D power_window=load
+LOAD_ARGS = -D power_run=workload -D power_mode=func -D power_window=load
 CHAN_LOAD = signoff run signoff/dorado_chan.toml -j $(SIGNOFF_JOBS) $(LOAD_ARGS) --out $(SIGNOFF_OUT)/dorado_chan.load
-EXC_LOAD = signoff run signoff/dorado_exc.toml -j $(SIGNOFF_JOBS) $(LOAD_ARGS) \
+EXC_LOAD = signoff run signoff/dorado_exc.toml -j $(SIGNOFF_JOBS) --only power,ir $(LOAD_ARGS) \
   -D chan_report=$(SIGNOFF_OUT)/dorado_chan.load/report.json --out $(SIGNOFF_OUT)/dorado_exc.load
 GATE_FINAL = GATE_CHAN_DESIGN=$(CHAN_FINAL)/6_final.odb GATE_EXC_DESIGN=$(EXC_LAYOUT)/6_final.odb
 

@@ -127,8 +127,8 @@ Runs with ``--only`` then passed ``structure``, ``clocks`` and ``gatesim``::
     PASS  gatesim      24 of 24 items passed, 101 s
 
 The DRC of the whole run had not finished when this record was written:
-two of the deck's extra rule sets were still running after 80 minutes on one
-core each.
+two of the deck's extra rule sets were still running after 100 minutes on
+one core each.
 
 .. list-table::
    :header-rows: 1
@@ -151,9 +151,9 @@ core each.
    * - power and IR drop, MBIST window
      - not reached
      - 142.1 mW (122.0 in the partitions), 0.82%
-   * - IR drop, full-load window
+   * - power and IR drop, full-load window
      - not reached
-     - 0.40%, without the partitions' power
+     - 162.9 mW (134.2 in the partitions), 0.93%
    * - placed cells, cell area (mm2)
      - 21,434, 0.357
      - 23,865, 0.375
@@ -171,3 +171,9 @@ Not checked
   ``clk_axi_out`` has no path from ``clk_axi``. The mux and the forwarding
   buffer need ``dont_touch`` before the tree.
 - The run's figures were not recorded in ``runs/signoff.csv``.
+
+The first full-load run of the top named the partition's full-load report
+from a run with ``--only power,ir``, and the top then read no power for the
+partitions (0.40%). It takes a partition's power only from a whole run's
+report, so the partition's full-load window is now a whole run of its own,
+and the top's drop with it is 0.93%.

@@ -81,7 +81,7 @@ modes = ["shift", "capture"]
 reason = "Test mode bypasses u_reset_sync, so rst_n is the tester's reset and is timed as an input of the tester clock."
 
 # POWER
-# All-macro MBIST is the heavier load and the signed-off window. The full-load window is run with
+# The all-macro MBIST window is the signed-off one. The full-load window is run with
 # -D power_run=workload -D power_mode=func -D power_window=load and held to the same share. The partition is
 # fed at its TopMetal1 supply pins.
 [power]

@@ -67,9 +67,9 @@ from = ["u_mbist.mbist_fail"]
 reason = "The fail bits are loaded as done rises and held until the next test. The TAP status passes them only once done has come through u_done_sync."
 
 # POWER
-# All-macro MBIST is the heavier load and the signed-off window. The full-load window is run with
-# -D power_run=workload -D power_mode=func -D power_window=load, and with -D chan_report naming the partition's own
-# full-load report, and held to the same share. The die is fed at five
+# The all-macro MBIST window is the signed-off one. The full-load window is run with
+# -D power_run=workload -D power_mode=func -D power_window=load, and with -D chan_report naming the report of the
+# partition's own whole full-load run, and held to the same share. The die is fed at five
 # TopMetal2 taps per rail, one in the middle of each fifth of its length, on the straps nearest its centre line.
 [power]
 workload = "test=$power_run"

@@ -43,7 +43,7 @@ below).
 | hold, every mode and corner | not negative | partition +0.003 ns, top +0.039 ns | signoff slack |
 | flat timing across the hierarchy | not negative | shift and capture: setup +2.213 ns, hold +0.005 ns; func and mbist did not run (below) | `make flat-timing` |
 | IR drop, MBIST window | 0.6% partition, 1.0% top | 0.20% partition, 0.82% top | signoff ir |
-| IR drop, full-load window | the same shares | 0.20% partition (33.5 mW); top 0.40%, without the partitions' power (below) | `make power-load` |
+| IR drop, full-load window | the same shares | 0.20% partition (33.5 mW), 0.93% top (162.9 mW with the four partitions) | `make power-load` |
 | power, MBIST window | none | partition 30.5 mW, top 142.1 mW with the four partitions | signoff power |
 | DRC, LVS, antennas, routing | clean | partition clean; top LVS, antennas and routing clean, DRC not finished (below) | signoff drc, lvs, antenna, routing |
 | slew, capacitance, fanout | Liberty limits, fanout 8 | partition: 10 pins over slew, 2 over capacitance; top: 16 over slew, 1 clock buffer with fanout 16 | signoff electrical |
@@ -61,16 +61,14 @@ Open, with their figures in `signoff/pending`:
 
 - The top's whole run had not finished when this was written. Its DRC ran
   the deck's extra rule sets on the flat die, and two of them were still
-  running after 80 minutes on one core each. Every other check of the top
+  running after 100 minutes on one core each. Every other check of the top
   had printed its result: `slack`, `clocks` (with the offset entry),
   `structure` (with the allow entries) and `gatesim` (after the assertion
   change) pass, and `electrical`, `levels` and `record` fail.
-- The full-load window at the top read no power for the partitions, since
-  their full-load run is a partial one, so its 0.40% leaves them out. Scaled
-  by the full load's power (4 x 33.5 mW in the partitions and 28.7 mW in the
-  top, against 142.1 mW in the MBIST window) the drop would be about 0.94%,
-  inside the 1.0% share. The full load, not MBIST, is the heavier window
-  here.
+- The full load (162.9 mW) is the heavier window here, not MBIST (142.1 mW),
+  and its drop at the top, 0.93%, is the closer to the 1.0% share. The
+  top takes a partition's power only from a whole run's report, so the
+  partition's full-load window is a whole run of its own.
 - Slew and capacitance. A high-fanout resampler net in the partition and the
   wires from the partitions' outputs into the filter bank at the top are over
   the Liberty limits, and one TCK tree buffer drives 16 sinks.
