@@ -62,6 +62,8 @@ handoff:
 # nothing is judged without a finished build. The full-load window runs through the same configurations. The
 # partition's is a whole run, because the top takes a partition's power only from a whole run's report.
 SIGNOFF_JOBS ?= 8
+# The whole runs write their figures to runs/signoff.csv.
+SIGNOFF_RECORD ?= --record
 SIGNOFF_LOGS = $(SIGNOFF_OUT)/make
 SIGNOFF_BUILD = flow-chan-views flow-exc-eco
 LOAD_ARGS = -D power_run=workload -D power_mode=func -D power_window=load
@@ -88,8 +90,8 @@ signoff:
 	@[ -z "$$CI" ] || { echo "make signoff takes hours and does not run in CI"; exit 1; }
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); touch $(SIGNOFF_LOGS)/summary
 	$(call signoff_step,build,$(MAKE) --no-print-directory $(SIGNOFF_BUILD))
-	$(call signoff_step,dorado_chan,signoff run signoff/dorado_chan.toml -j $(SIGNOFF_JOBS))
-	$(call signoff_step,dorado_exc,signoff run signoff/dorado_exc.toml -j $(SIGNOFF_JOBS))
+	$(call signoff_step,dorado_chan,signoff run signoff/dorado_chan.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD))
+	$(call signoff_step,dorado_exc,signoff run signoff/dorado_exc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD))
 	$(call signoff_step,chan_load,$(CHAN_LOAD))
 	$(call signoff_step,exc_load,$(EXC_LOAD))
 	$(call signoff_step,scan_shift,$(MAKE) --no-print-directory scan-shift $(GATE_FINAL))

@@ -285,6 +285,68 @@ if {"design" in $fixes} {
   utl::info FLW 188 "$swapped drivers of macro inputs swapped for stronger cells."
 }
 
+# DRIVER STRENGTH
+# repair_design judges a net that it has just changed by estimate, and in chan-route-3 it left
+# u_resampler/_11062_ (sg13g2_inv_1) driving 438 fF of routed wire against the 300 fF limit, with ten loads over
+# the slew limit. A driver whose net comes within a tenth of the capacitance or slew limit is first swapped for a
+# stronger cell of its kind, which keeps the extracted wire. Clock nets are left to the clock fixes. The limits
+# are the standard cells' Liberty defaults, 0.3 pF and 2.5074 ns; the SRAMs' tighter pin limits still hold.
+proc limit_violators {} {
+  set pins {}
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -digits 3
+  foreach line [split [sta::redirect_string_end] "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+if {"design" in $fixes} {
+  set_max_capacitance [expr {0.9 * 0.3}] [current_design]
+  set_max_transition [expr {0.9 * 2.5074}] [current_design]
+  set swapped 0
+  for {set round 0} {$round < 4} {incr round} {
+    set drivers {}
+    foreach name [limit_violators] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+      set db_net [$block findNet [get_full_name $net]]
+      if {$db_net ne "NULL" && [$db_net getSigType] eq "CLOCK"} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+    set count 0
+    foreach cell [dict keys $drivers] {
+      if {![regexp {^(sg13g2_\w+?)_(\d+)$} [get_property [get_cells $cell] ref_name] -> kind size]} {
+        continue
+      }
+      foreach next {2 4 8 16} {
+        if {$next > $size && [get_lib_cells -quiet */${kind}_$next] ne ""} {
+          replace_cell [get_cells $cell] [lindex [get_lib_cells */${kind}_$next] 0]
+          incr count
+          break
+        }
+      }
+    }
+    incr swapped $count
+    if {$count == 0} {
+      break
+    }
+  }
+  utl::info FLW 189 "$swapped drivers swapped for stronger cells to keep their nets a tenth inside the limits."
+}
+
 # REPAIRS
 if {"design" in $fixes} {
   repair_design -verbose

@@ -32,6 +32,54 @@ proc pin_arrival {name} {
   return [get_property [get_pins $name] arrival_max_rise]
 }
 
+# CLOCK FANOUT
+# The builder gives the root of a small tree as many children as it likes: the TCK tree's root drove 16 sinks in
+# exc-route-2 against the fanout limit of 8. The sinks of any tree buffer over the limit are cut into groups of
+# nearby sinks, each behind a buffer of the same kind at its centre, so every sink of that net gains one stage.
+set ::fanout_limit 8
+foreach net [$block getNets] {
+  set driver [driver_of $net]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $driver && [$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  if {[llength $sinks] <= $::fanout_limit} {
+    continue
+  }
+  set groups [expr {int(ceil([llength $sinks] / double($::fanout_limit)))}]
+  set size [expr {int(ceil([llength $sinks] / double($groups)))}]
+  set sinks [lsort -integer -index 0 $sinks]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_x [lindex $member 0]
+      incr sum_y [lindex $member 1]
+    }
+    set name [$driver getName]_split_$group
+    set group_net [odb::dbNet_create $block ${name}_net]
+    $group_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $group_net
+    foreach member $members {
+      set iterm [lindex $member 2]
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+  }
+  utl::info FLW 191 [format "%s drove %d sinks: split into %d groups." [$driver getName] [llength $sinks] $groups]
+}
+
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 source /opt/signoff/sdc.tcl
@@ -172,5 +220,17 @@ for {set index 0} {$index < 4} {incr index} {
   utl::info FLW 165 [format "u_chan%d clock pin at %.3f ns, its registers at about %.3f ns." $index \
     [pin_arrival u_chan$index/clk] [expr {[pin_arrival u_chan$index/clk] + $chan_latency}]]
 }
+
+# The clock mux, the forwarding buffer and the hand-built trunk now stay as they are: timing repair after the tree
+# cloned the mux and the register branch's buffer in exc-route-2, which left s_axil_aclk on the clone and clk_axi_out
+# with no path from clk_axi.
+# The RTL's forwarding buffer is gone by now, so the port's own output buffer is kept instead.
+set forward [driver_of [[$block findBTerm s_axil_aclk] getNet]]
+if {$forward eq ""} {
+  utl::error FLW 192 "No driver on s_axil_aclk."
+}
+set_dont_touch [get_cells [concat {u_clocks/u_axi_clock_mux/u_mux clk_regs_buf clk_axi_source_buf clk_trunk_buf_*} \
+  [list [$forward getName]]]]
+utl::info FLW 193 "Kept as built: the AXI clock mux, [$forward getName] on s_axil_aclk, clk_regs_buf and the trunk."
 
 source [file join [file dirname [info script]] repair_cts.tcl]
