@@ -20,6 +20,8 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
+# Timing repair may not clone gates: a cloned clock cell splits a clock from its definition.
+export SKIP_GATE_CLONING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/exc_clock_balance.tcl
 export CLOCK_DELAY_CELL = sg13g2_dlygate4sd3_1
 export CHAN_LATENCY_FILE = $(CHAN_RESULTS)/dorado_chan_slow_latency.txt

@@ -344,7 +344,7 @@ if {"design" in $fixes} {
       break
     }
   }
-  utl::info FLW 189 "$swapped drivers swapped for stronger cells to keep their nets a tenth inside the limits."
+  utl::info FLW 195 "$swapped drivers swapped for stronger cells to keep their nets a tenth inside the limits."
 }
 
 # REPAIRS

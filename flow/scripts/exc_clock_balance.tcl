@@ -32,6 +32,44 @@ proc pin_arrival {name} {
   return [get_property [get_pins $name] arrival_max_rise]
 }
 
+# CLONED CLOCK CELLS
+# The tree builder clones a clock cell whose sinks lie far apart. In exc-route-2 it cloned the AXI clock mux and
+# clk_regs_buf ahead of it for the loads near the west edge, so s_axil_aclk hung from the clone, and clk_axi_out,
+# defined on the port from the mux's output, had no path from clk_axi. Each clone's loads go back to the output
+# net of the cell that it copies, and the clone goes.
+set merged 0
+foreach clone [$block getInsts] {
+  if {![regexp {^clone_\d+_(.+)$} [$clone getName] -> original_name]} {
+    continue
+  }
+  set original [$block findInst $original_name]
+  if {$original eq "NULL" || [$original getMaster] ne [$clone getMaster] || [$original findITerm X] eq "NULL"} {
+    continue
+  }
+  set target_net [[$original findITerm X] getNet]
+  set clone_net [[$clone findITerm X] getNet]
+  foreach iterm [$clone_net getITerms] {
+    if {[$iterm getInst] ne $clone} {
+      $iterm disconnect
+      $iterm connect $target_net
+    }
+  }
+  foreach port [$clone_net getBTerms] {
+    $port disconnect
+    $port connect $target_net
+  }
+  odb::dbInst_destroy $clone
+  odb::dbNet_destroy $clone_net
+  utl::info FLW 194 "Clone of $original_name merged back into it."
+  incr merged
+}
+# A clone's input net may be left with no load once the clone that it fed goes.
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
 # CLOCK FANOUT
 # The builder gives the root of a small tree as many children as it likes: the TCK tree's root drove 16 sinks in
 # exc-route-2 against the fanout limit of 8. The sinks of any tree buffer over the limit are cut into groups of
@@ -220,17 +258,5 @@ for {set index 0} {$index < 4} {incr index} {
   utl::info FLW 165 [format "u_chan%d clock pin at %.3f ns, its registers at about %.3f ns." $index \
     [pin_arrival u_chan$index/clk] [expr {[pin_arrival u_chan$index/clk] + $chan_latency}]]
 }
-
-# The clock mux, the forwarding buffer and the hand-built trunk now stay as they are: timing repair after the tree
-# cloned the mux and the register branch's buffer in exc-route-2, which left s_axil_aclk on the clone and clk_axi_out
-# with no path from clk_axi.
-# The RTL's forwarding buffer is gone by now, so the port's own output buffer is kept instead.
-set forward [driver_of [[$block findBTerm s_axil_aclk] getNet]]
-if {$forward eq ""} {
-  utl::error FLW 192 "No driver on s_axil_aclk."
-}
-set_dont_touch [get_cells [concat {u_clocks/u_axi_clock_mux/u_mux clk_regs_buf clk_axi_source_buf clk_trunk_buf_*} \
-  [list [$forward getName]]]]
-utl::info FLW 193 "Kept as built: the AXI clock mux, [$forward getName] on s_axil_aclk, clk_regs_buf and the trunk."
 
 source [file join [file dirname [info script]] repair_cts.tcl]
