@@ -772,6 +772,21 @@ count from the mean arrival, so the latency itself costs no timing. The ECO
 brings the partitions back to the top's mean on the extraction, since the
 routed trunk is faster than its estimate.
 
+The tree builder clones a clock cell whose sinks lie far apart. At the top
+it cloned the AXI clock mux, which hung ``s_axil_aclk`` from the clone and
+split the forwarded clock from ``clk_axi``. The hook after the tree puts a
+buffer in each clone's place, fed from the cell that it copies, and the top's
+timing repair clones no gates. It also splits any tree buffer that drives more
+than the fanout limit of 8 (run exc-route-3).
+
+Partition outputs
+~~~~~~~~~~~~~~~~~
+
+A partition drives each output through a small port buffer. Before the tree,
+every partition output whose top loads lie more than 150 um from its pin gets
+a ``sg13g2_buf_4`` just outside the pin, which drives the corridor wire
+(run exc-route-3).
+
 Layers
 ~~~~~~
 

@@ -144,9 +144,10 @@ patch = "tests/faults/fifo_mask_stuck.patch"
 fails = "bench"
 
 # DRC
-# The deck's extra rule sets outlast a run on this 10.4 mm2 die. On the GDS of exc-route-2, four of their six parts
-# finished clean within 35 minutes, and the other two (the latch-up rule LU.c, and the rules that are not split
-# out) were still running after two hours, against the 180-minute limit of one deck run. The whole run leaves the
-# extra rule sets out, as a release run does for a block of over 10,000 cells; the main deck runs in full.
+# The deck's extra rule sets outlast a run on this 10.4 mm2 die. A DRC run with them on the GDS of exc-route-2 ran
+# the main deck clean and four of their six parts clean within 35 minutes, but the two parts that hold the latch-up
+# rule LU.c and the rules not split out had not finished after 180 minutes, the time-out of one deck run, and the run
+# ended in error. The whole run leaves the extra rule sets out, as a release run does for a block of over 10,000
+# cells; the main deck runs in full.
 [decks]
 extra_rules = false

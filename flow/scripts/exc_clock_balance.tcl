@@ -35,9 +35,11 @@ proc pin_arrival {name} {
 # CLONED CLOCK CELLS
 # The tree builder clones a clock cell whose sinks lie far apart. In exc-route-2 it cloned the AXI clock mux and
 # clk_regs_buf ahead of it for the loads near the west edge, so s_axil_aclk hung from the clone, and clk_axi_out,
-# defined on the port from the mux's output, had no path from clk_axi. Each clone's loads go back to the output
-# net of the cell that it copies, and the clone goes.
-set merged 0
+# defined on the port from the mux's output, had no path from clk_axi. Merged back onto the mux's output in the
+# first run of exc-route-3, those loads left the mux driving the corridor, with 1.36 ns of clock slew at the AXI
+# registers. Each clone now gives way to a buffer in its place, fed from the output of the cell that it copies, so
+# its loads keep their driver nearby. A clone whose loads were only other clones goes with its net.
+set cloned {}
 foreach clone [$block getInsts] {
   if {![regexp {^clone_\d+_(.+)$} [$clone getName] -> original_name]} {
     continue
@@ -46,28 +48,24 @@ foreach clone [$block getInsts] {
   if {$original eq "NULL" || [$original getMaster] ne [$clone getMaster] || [$original findITerm X] eq "NULL"} {
     continue
   }
-  set target_net [[$original findITerm X] getNet]
-  set clone_net [[$clone findITerm X] getNet]
-  foreach iterm [$clone_net getITerms] {
-    if {[$iterm getInst] ne $clone} {
-      $iterm disconnect
-      $iterm connect $target_net
-    }
-  }
-  foreach port [$clone_net getBTerms] {
-    $port disconnect
-    $port connect $target_net
-  }
+  lappend cloned [list [$clone getName] [$original findITerm X] [[$clone findITerm X] getNet] [$clone getLocation]]
   odb::dbInst_destroy $clone
-  odb::dbNet_destroy $clone_net
-  utl::info FLW 194 "Clone of $original_name merged back into it."
-  incr merged
 }
-# A clone's input net may be left with no load once the clone that it fed goes.
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    odb::dbNet_destroy $net
+set clone_buffer [$db findMaster sg13g2_buf_8]
+foreach entry $cloned {
+  lassign $entry name source_iterm clone_net location
+  if {[llength [$clone_net getITerms]] == 0 && [llength [$clone_net getBTerms]] == 0} {
+    odb::dbNet_destroy $clone_net
+    utl::info FLW 194 "$name removed: it drove only other clones."
+    continue
   }
+  set buffer [odb::dbInst_create $block $clone_buffer clk_clone_buf_[llength [$block getInsts]]]
+  lassign $location x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [$source_iterm getNet]
+  [$buffer findITerm X] connect $clone_net
+  utl::info FLW 194 "$name replaced by a buffer fed from [[$source_iterm getNet] getName]."
 }
 
 # CLOCK FANOUT
@@ -224,6 +222,8 @@ set axi_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] clk_axi_
 $axi_buffer setLocation $divider_x [expr {$divider_y + [ord::microns_to_dbu 4.0]}]
 $axi_buffer setPlacementStatus PLACED
 [$axi_buffer findITerm X] connect $axi_net
+set divider_net [$divider_clock getNet]
+set test_net [$test_input getNet]
 foreach iterm [list $divider_clock $test_input] {
   $iterm disconnect
   $iterm connect $axi_net
@@ -242,10 +242,24 @@ foreach net [$block getNets] {
   }
   [$axi_buffer findITerm A] disconnect
 }
-[$axi_buffer findITerm A] connect $best
-estimate_parasitics -placement
-utl::info FLW 167 [format "AXI clock: lag %.3f ns, divider fed from %s, lag now %.3f ns." $lag [$best getName] \
-  [expr {[mean_clock_arrival clk_axi slow] - [mean_clock_arrival clk_core slow]}]]
+# Where no net of the branch brings the divider nearer its target than its own net does, it stays there: in
+# exc-route-3 a lag of 0.258 ns became a lead of 0.273 ns, and hold from clk_core into clk_axi missed at slow.
+if {abs($best_arrival - $wanted) >= $lag} {
+  foreach iterm [list $divider_clock $test_input] net [list $divider_net $test_net] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbInst_destroy $axi_buffer
+  odb::dbNet_destroy $axi_net
+  estimate_parasitics -placement
+  utl::info FLW 167 [format "AXI clock: lag %.3f ns, and no net of the branch brings it nearer; the divider stays on %s." \
+    $lag [$divider_net getName]]
+} else {
+  [$axi_buffer findITerm A] connect $best
+  estimate_parasitics -placement
+  utl::info FLW 167 [format "AXI clock: lag %.3f ns, divider fed from %s, lag now %.3f ns." $lag [$best getName] \
+    [expr {[mean_clock_arrival clk_axi slow] - [mean_clock_arrival clk_core slow]}]]
+}
 
 # The AXI buffer loads the register branch a little, so the partitions are checked once more.
 balance_partitions
