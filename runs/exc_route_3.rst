@@ -107,3 +107,36 @@ then swapped drivers and repaired slew and hold::
     [INFO RSZ-0038] Inserted 134 buffers in 165 nets.
     [INFO FLW-0184] ECO at slow, max: worst slack 0.381 ns.
     [INFO FLW-0184] ECO at fast, min: worst slack 0.067 ns.
+
+Second build
+------------
+
+The AXI divider had moved to an earlier net of the register branch in
+every run so far. With the clone replaced by a buffer the lag before the
+move was 0.191 ns, and the nearest net of the branch would have turned it
+into a lead of 0.400 ns, so the hook now keeps the divider on its own net
+when no net brings it nearer::
+
+    [INFO FLW-0194] clone_1_u_clocks/u_axi_clock_mux/u_mux replaced by a buffer fed from net154.
+    [INFO FLW-0194] clone_1_clk_regs_buf removed: it drove only other clones.
+    [INFO FLW-0191] clkbuf_0_jtag_tck drove 16 sinks: split into 2 groups.
+    [INFO FLW-0167] AXI clock: lag 0.191 ns, and no net of the branch brings it nearer; the divider stays on clknet_leaf_124_clk_regs_regs.
+    [INFO FLW-0164] Clock balance: 33 delay cells, top registers at 4.772 ns, partition latency 1.746 ns.
+    [INFO FLW-0152] After the tree, slow: setup WNS -0.371 ns, TNS -0.535 ns, hold WNS -2.520 ns.
+
+Global routing had no overflow (12.51% of the capacity used); detailed
+routing took 7 minutes and ended with no violation and no antenna
+violation. The ECO::
+
+    [INFO FLW-0187] u_chan0 registers 0.702 ns against the top's mean, now -0.024 ns.
+    [INFO FLW-0187] u_chan3 registers -0.163 ns against the top's mean, now 0.024 ns.
+    [INFO FLW-0188] 234 drivers of macro inputs swapped for stronger cells.
+    [INFO FLW-0195] 202 drivers swapped for stronger cells to keep their nets a tenth inside the limits.
+    [INFO RSZ-0036] Found 169 capacitance violations.
+    [INFO RSZ-0038] Inserted 130 buffers in 170 nets.
+    [INFO RSZ-0032] Inserted 74 hold buffers.
+    [INFO FLW-0184] ECO at slow, max: worst slack 0.426 ns.
+    [INFO FLW-0184] ECO at fast, min: worst slack 0.066 ns.
+
+Hold buffers are 2.02% of the final database's cell area (``hold*``
+instances), against 4.39% in exc-route-2.
