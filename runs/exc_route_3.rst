@@ -140,3 +140,58 @@ violation. The ECO::
 
 Hold buffers are 2.02% of the final database's cell area (``hold*``
 instances), against 4.39% in exc-route-2.
+
+Sign-off of the second build
+----------------------------
+
+The whole ``signoff run`` with ``--record`` took 23 minutes on ten cores,
+with the DRC deck's extra rule sets left out (see ``signoff/dorado_exc.toml``)::
+
+    OPEN  electrical   21 of 37 items passed
+    PASS  slack        84 of 84 items passed
+    OPEN  clocks       34 of 38 items passed
+            fail slew/func/typ_1p20V_25C: 199.86 ps (at most 150), u_regs/s_axil_arready$_DFF_PN0_/CLK; 4 of 2203 pins over
+    PASS  drc          3 of 3 items passed
+    OPEN  levels       0 of 1 items passed
+    SIGNOFF OPEN dorado_exc (not signed off): 28 passed; open: clocks, electrical, levels; not applicable: frozen, rebuilt, record
+
+A first start of this run, without a pending row for the clock slew, was
+stopped after 7 minutes and started again once the row was listed.
+
+- Setup +0.215 ns and hold +0.031 ns over all modes and corners; fanout is
+  met, with the TCK root split.
+- ``electrical``: 61 pins over the capacitance limit and 39 over slew at
+  slow, worst ``wire17446/X`` at 446.2 fF and ``partition_diode_21/A`` at
+  2.866 ns. As in the first build, the worst are ECO repeaters.
+- ``clocks``: the four AXI output registers near the west edge
+  (``s_axil_arready``, ``s_axil_bresp[1]``, ``s_axil_bvalid``,
+  ``s_axil_rvalid``) hang with the port buffer of ``s_axil_aclk`` from the
+  ``sg13g2_buf_8`` that stands in for the clone, with 199.9 ps of clock slew
+  at typ. A leaf buffer among them is the next step.
+- Power in the MBIST window is 142.2 mW with 0.85% IR drop; the full-load
+  window (``--only power,ir`` on the partition's full-load run) gives
+  163.0 mW and 0.97%, against the 1.0% share.
+- Clock latency 6.37 ns, port skew 1.03 ns with the AXI divider as an
+  offset entry.
+
+Flat timing now runs in all four modes, since ``clk_axi_out`` has its path
+from ``clk_axi`` again::
+
+    SLACK func slow 0.215 0.000 0 0.031 0.000 0
+    SLACK func fast 3.818 0.000 0 -0.003 -0.003 1
+    SLACK shift slow 1.400 0.000 0 0.121 0.000 0
+    SLACK shift fast 2.942 0.000 0 -0.001 -0.001 1
+    FLAT FAIL 4 misses
+
+Each miss is hold at fast at the scan input of ``u_fb/frame_value[105]``,
+by 3 ps in func and mbist and 1 ps in shift and capture; the top's own run
+passes it. Its clock report puts each partition's registers between 0.33
+and 0.50 ns ahead of the top's mean at slow (``u_chan0`` 4.127 ns,
+``u_chan3`` 4.292 ns, top 4.622 ns).
+
+Scan shift (21 chains) and the four-state reset check pass on the final
+netlists of both levels.
+
+``make handoff`` then ran end to end on these layouts: each level's folder
+holds its GDS, LEF, final netlist, Liberty view and SPEF for the slow, typ
+and fast corners, and the four mode SDCs.

@@ -220,6 +220,33 @@ only, without macros or partitions.
      - 0.375
      - 23,865
      - ``exc_route_2.rst``
+   * - chan-route-4
+     - 87c69a8+
+     - partition rebuilt from synthesis to GDS with the driver swaps in the
+       ECO, whole sign-off with ``--record``: SIGNOFF OPEN, 27 checks pass,
+       ``electrical`` open
+     - 0.280
+     - 0
+     - 0.018
+     - 0
+     - 0
+     - 0.329
+     - 24,139
+     - ``chan_route_4.rst``
+   * - exc-route-3
+     - ff7adf4
+     - top rebuilt from synthesis to GDS on chan-route-4's views, second
+       build, whole sign-off with ``--record``: SIGNOFF OPEN, 28 checks
+       pass, ``clocks``, ``electrical`` and ``levels`` open; DRC without the
+       extra rule sets
+     - 0.215
+     - 0
+     - 0.031
+     - 0
+     - 0
+     - 0.371
+     - 23,723
+     - ``exc_route_3.rst``
 
 The sizing-exc row gives the first setting, ``FB_TAPS`` = 4, and the
 sizing-exc-flow row the final one, ``FB_TAPS`` = 3. The hold of
@@ -227,7 +254,7 @@ exc-place-1 rests on partition views made before the partition's clock tree
 and is not yet a real figure. From chan-route-1 on, partition figures come from
 the flow SDC after the clock tree, and those of chan-route-2 from the router's
 extraction, timed one corner to a session.
-The figures of chan-route-3 and exc-route-2 come from the whole sign-off
-runs, with sign-off's own extraction and the mode SDCs. WNS is the worst
-setup slack of all modes at slow, and hold the worst of all modes and
-corners. The top's slack is timed through the partition's Liberty views.
+The figures of chan-route-3, exc-route-2, chan-route-4 and exc-route-3 come
+from the whole sign-off runs, with sign-off's own extraction and the mode
+SDCs. WNS is the worst setup slack of all modes at slow, and hold the worst
+of all modes and corners. The top's slack is timed through the partition's Liberty views.

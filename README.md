@@ -20,38 +20,38 @@ the top's own logic fills the centre column. The routed partition is in
 
 ## Status
 
-Figures come from the whole `signoff run` of both levels on the layouts that
-commit a299ff2 builds (runs chan-route-3 and exc-route-2 in
-`runs/index.rst`). The top's `structure`, `clocks` and `gatesim` checks were
-run again with `--only` after that commit's allow and offset entries and its
-assertion change. The design is **not signed off**: the partition's run ends
-SIGNOFF FAIL, the top's had not finished its DRC, and every item that failed
-is listed in `signoff/pending` with its figure. The RTL is frozen at a299ff2 (see
-below).
+Figures come from the whole `signoff run` of both levels, with `--record`,
+on the layouts that commit ff7adf4 builds (runs chan-route-4 and
+exc-route-3 in `runs/index.rst`; their figures are in `runs/signoff.csv`).
+Both runs end **SIGNOFF OPEN**: the design is **not signed off**. The
+partition is open on `electrical`, and the top on `electrical`, `clocks` and
+`levels`; every open item is listed in `signoff/pending` with its figure.
+The top's DRC ran the kit's main deck in full but not its extra rule sets
+(below). The RTL is frozen at a299ff2 (see below).
 
 | target | limit | measured | where |
 |---|---|---|---|
 | output rate (`bench_out_msps`) | at least 48.0 MS/s | 48.004 | bench, workload run |
 | MBIST through the TAP (`bench_mbist_cycles`) | under 50,000 cycles | 20,875 | bench, mbist run |
-| bench on RTL | every run passes | 12 of 12 runs, both levels | `make bench` |
-| gate simulation, synthesized and final netlists | every run from three random starts and all ones | partition 24 of 24; top 24 of 24 after the assertion change (2 of 24 before it) | signoff gatesim |
-| mutants caught, top | 85% of 30, 70% of 20 | passed | signoff mutants |
-| mutants caught, partition | 85% of 30, 70% of 20 | passed, 6 survivors listed in the run's notes | signoff mutants |
+| bench on RTL | every run passes | partition 15 of 15, top 16 of 16 | signoff bench |
+| gate simulation, synthesized and final netlists | every run from three random starts and all ones | 24 of 24 at both levels | signoff gatesim |
+| mutants caught | 85% of 30, 70% of 20 | passed at both levels | signoff mutants |
 | coverage, lines / branches | 90% / 90% | passed at both levels | signoff coverage, in CI |
-| planted faults caught | every one | 3 of 3 | `make faults` |
-| setup, every mode and corner | not negative | partition +0.278 ns, top +0.189 ns (slow, func and mbist) | signoff slack |
-| hold, every mode and corner | not negative | partition +0.003 ns, top +0.039 ns | signoff slack |
-| flat timing across the hierarchy | not negative | shift and capture: setup +2.213 ns, hold +0.005 ns; func and mbist did not run (below) | `make flat-timing` |
-| IR drop, MBIST window | 0.6% partition, 1.0% top | 0.20% partition, 0.82% top | signoff ir |
-| IR drop, full-load window | the same shares | 0.20% partition (33.5 mW), 0.93% top (162.9 mW with the four partitions) | `make power-load` |
-| power, MBIST window | none | partition 30.5 mW, top 142.1 mW with the four partitions | signoff power |
-| DRC, LVS, antennas, routing | clean | partition clean; top LVS, antennas and routing clean, DRC not finished (below) | signoff drc, lvs, antenna, routing |
-| slew, capacitance, fanout | Liberty limits, fanout 8 | partition: 10 pins over slew, 2 over capacitance; top: 16 over slew, 1 clock buffer with fanout 16 | signoff electrical |
-| clock latency and port skew | ports within 500 ps (partition), 3% (top, with macros) | partition 2.10 ns, port skew 0.41 ns; top 5.42 ns, port skew 0.96 ns, with the AXI divider listed as an offset | signoff clocks |
-| partition cells | 17,000 planned | 20,866 at synthesis, 24,112 placed and routed | signoff size |
-| top cells (`FB_TAPS` = 3) | 16,000 planned, at most 32,000 | 16,059 at synthesis, 23,865 placed and routed | signoff size, `runs/sizing.rst` |
-| partition utilization at the final database | 52% | 58.8% | own floorplan check |
-| hold buffers | under 10% of cell area | 1.84% partition, 4.39% top | final databases |
+| planted faults caught | every one | 3 of 3 | signoff faults |
+| setup, every mode and corner | not negative | partition +0.280 ns, top +0.215 ns | signoff slack |
+| hold, every mode and corner | not negative | partition +0.018 ns, top +0.031 ns | signoff slack |
+| flat timing across the hierarchy | not negative | setup +0.215 ns (func, mbist) and +1.400 ns (shift, capture) at slow; hold at fast -0.003 ns (func, mbist) and -0.001 ns (shift, capture), one endpoint (below) | `make flat-timing` |
+| IR drop, MBIST window | 0.6% partition, 1.0% top | 0.20% partition, 0.85% top | signoff ir |
+| IR drop, full-load window | the same shares | 0.19% partition (33.5 mW), 0.97% top (163.0 mW with the four partitions) | `make power-load` |
+| power, MBIST window | none | partition 30.5 mW, top 142.2 mW with the four partitions | signoff power |
+| DRC, LVS, antennas, routing | clean | clean at both levels; the top's DRC without the deck's extra rule sets (below) | signoff drc, lvs, antenna, routing |
+| slew, capacitance, fanout | Liberty limits, fanout 8 | partition: 5 SRAM inputs over slew, 1 pin over capacitance; top: 39 pins over slew, 61 over capacitance, fanout met | signoff electrical |
+| clock slew | 150 ps | partition met; top 199.9 ps at four AXI output registers | signoff clocks |
+| clock latency and port skew | ports within 500 ps (partition), 3% (top, with macros) | partition 2.10 ns, port skew 0.44 ns; top 6.37 ns, port skew 1.03 ns, with the AXI divider listed as an offset | signoff clocks |
+| partition cells | 17,000 planned | 20,866 at synthesis, 24,139 placed and routed | signoff size |
+| top cells (`FB_TAPS` = 3) | 16,000 planned, at most 32,000 | 16,058 at synthesis, 23,723 placed and routed | signoff size, `runs/sizing.rst` |
+| partition utilization at the final database | 52% | 58.9% | own floorplan check |
+| hold buffers | under 10% of cell area | 1.20% partition, 2.02% top | final databases |
 | outline | 5:1, channels at most 50 um | 7200 x 1440 um, channels 39.84 um | own top check |
 | scan | chains within 10% of the mean, flushed on the final netlist | 21 chains within 1.2%; shift simulation passes on both final netlists | `make scan-shift` |
 | four-state reset | no control output unknown after reset | passes on both final netlists | `make xprop` |
@@ -59,30 +59,34 @@ below).
 
 Open, with their figures in `signoff/pending`:
 
-- The top's whole run had not finished when this was written. Its DRC ran
-  the deck's extra rule sets on the flat die, and two of them were still
-  running after 100 minutes on one core each. Every other check of the top
-  had printed its result: `slack`, `clocks` (with the offset entry),
-  `structure` (with the allow entries) and `gatesim` (after the assertion
-  change) pass, and `electrical`, `levels` and `record` fail.
-- The full load (162.9 mW) is the heavier window here, not MBIST (142.1 mW),
-  and its drop at the top, 0.93%, is the closer to the 1.0% share. The
-  top takes a partition's power only from a whole run's report, so the
-  partition's full-load window is a whole run of its own.
-- Slew and capacitance. A high-fanout resampler net in the partition and the
-  wires from the partitions' outputs into the filter bank at the top are over
-  the Liberty limits, and one TCK tree buffer drives 16 sinks.
-- The top's forwarded AXI clock. Timing repair cloned the clock mux, so
-  `s_axil_aclk` is driven by the clone and the generated clock
-  `clk_axi_out` has no path from `clk_axi`. Sign-off times the top
-  through it, but the flat run stops on the warning in func and mbist.
-- Partition utilization is 58.8% at the final database against 52%.
-- `runs/signoff.csv` has not been written, since neither whole run used
-  `--record`.
+- Slew and capacitance at the top. The ECO's `repair_design` works against
+  limits tightened by a tenth and judges the wires of the repeaters that it
+  inserts by estimate; those repeaters (`wire17446`, `u_fb/wire17506`) drive
+  up to 446 fF once routed. In the partition, five SRAM inputs are over
+  their 0.595 ns slew limit behind a `sg13g2_o21ai_1`, which has no stronger
+  size, and one ECO repeater drives 334 fF.
+- Clock slew of 199.9 ps at four AXI output registers near the west edge,
+  which hang with the `s_axil_aclk` port buffer from the buffer that stands
+  in for the tree builder's clone of the AXI clock mux.
+- `levels` at the top, because the partition's run is OPEN, not PASS.
+- Flat timing misses hold at fast by 3 ps (func, mbist) and 1 ps (shift,
+  capture), at the scan input of `u_fb/frame_value[105]`. The top's own run
+  passes that path through the partition's views.
+- The top's whole run leaves out the DRC deck's extra rule sets
+  (`extra_rules = false`, as a release run does over 10,000 cells). Run with
+  them on the previous top layout, the main deck and four of their six
+  parts were clean, and the two parts holding the latch-up rule LU.c and the
+  rules not split out had not finished at the 180-minute time-out of one
+  deck run, which ended that run in error.
+- Partition utilization is 58.9% at the final database against 52%.
 - The 7:4 resampler's 42-tap prototype passes 0 to 3.81 MHz with 2.37 dB of
   ripple and attenuates the interpolation images by only 22.4 dB.
 - No bench run reaches TPS symbols 27 to 67, so the hierarchy and code-rate
   fields and the BCH parity are checked by the model's own decode check only.
+- `make signoff` has not been run end to end. Its build targets rebuilt
+  both levels from synthesis to GDS for chan-route-4 and exc-route-3, with
+  the top started again from its clock tree after each change of its
+  hooks, and each later step was run by its own command.
 
 ## RTL freeze
 
