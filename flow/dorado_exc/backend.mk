@@ -27,6 +27,14 @@ export CLOCK_DELAY_CELL = sg13g2_dlygate4sd3_1
 export CHAN_LATENCY_FILE = $(CHAN_RESULTS)/dorado_chan_slow_latency.txt
 export MACRO_ADVANCE_BUFFERS = 0
 export SETUP_SLACK_MARGIN = 0.05
+# The repair after the tree removes the series chains of rebuffer cells that repair_timing strings (three or
+# more), and the transform sums of u_fb, whose inputs missed setup by up to 1.0 ns after the tree on exc-route-5
+# while their outputs kept 1.07 ns or more, are clocked one delay cell (about 0.6 ns at slow) later. A delay cell
+# drives two registers, which kept their clock pins at 0.132 ns at slow in a trial on that tree (0.176 ns with four).
+export REMOVE_BUFFER_CHAINS = 3
+export USEFUL_SKEW_REGS = u_fb/cos_* u_fb/sin_*
+export USEFUL_SKEW_CELL = sg13g2_dlygate4sd3_1
+export USEFUL_SKEW_FANOUT = 2
 export HOLD_SLACK_MARGIN = 0.1
 
 # GLOBAL ROUTE

@@ -119,8 +119,34 @@ read_sdc $::env(BACKEND_SDC)
 cd $stage_dir
 set_propagated_clock [all_clocks]
 
+# CHAINS AND USEFUL SKEW
+# Where the level asks for them (the top), the rebuffer chains that placement's repair left are removed, the
+# registers in USEFUL_SKEW_REGS are clocked later by one USEFUL_SKEW_CELL, and the chains that the repair below
+# strings are removed again and setup is repaired once more without buffering.
+source [file join [file dirname [info script]] timing_moves.tcl]
+set chain_length [expr {[info exists ::env(REMOVE_BUFFER_CHAINS)] ? $::env(REMOVE_BUFFER_CHAINS) : 0}]
+if {$chain_length > 0} {
+  remove_buffer_chains $chain_length
+}
+if {[info exists ::env(USEFUL_SKEW_REGS)] && $::env(USEFUL_SKEW_REGS) ne ""} {
+  estimate_parasitics -placement
+  lassign [register_slack $::env(USEFUL_SKEW_REGS)] slack_in slack_out
+  utl::info FLW 213 [format "Before useful skew: worst setup slack %.3f ns at the registers' inputs, %.3f ns from their outputs." \
+    $slack_in $slack_out]
+  useful_skew $::env(USEFUL_SKEW_REGS) $::env(USEFUL_SKEW_CELL) $::env(USEFUL_SKEW_FANOUT)
+  detailed_placement
+  estimate_parasitics -placement
+  lassign [register_slack $::env(USEFUL_SKEW_REGS)] slack_in slack_out
+  utl::info FLW 213 [format "After useful skew: worst setup slack %.3f ns at the registers' inputs, %.3f ns from their outputs." \
+    $slack_in $slack_out]
+}
+
 # REPAIR
 repair_timing_helper
+if {$chain_length > 0 && [remove_buffer_chains $chain_length] > 0} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_gate_cloning -skip_buffering
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
