@@ -55,11 +55,12 @@ ECO_SETTINGS = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 ECO_RULES=$(FLOW_H
 ECO_REPAIR = openroad -no_init -threads $(BACKEND_THREADS) -exit flow/scripts/eco_repair.tcl
 
 # After the repairs the database is extracted and checked again at slow, and any pin over the slew or capacitance
-# limits is repaired and routed once more, for at most three rounds.
+# limits is repaired and routed once more, for at most three rounds. At the top a round also repairs setup, and
+# ends only when the extraction meets it.
 ECO_CHECK_ROUNDS = 1 2 3
 
 # $(1) routed results, $(2) ECO results, $(3) level, $(4) slow libraries, $(5) fast libraries, $(6) top layer,
-# $(7) layer script for global routing, $(8) fixes at slow
+# $(7) layer script for global routing, $(8) fixes at slow, $(9) fixes of the check rounds
 define eco_stage
 	mkdir -p $(2)
 	$(ECO_SETTINGS) ECO_CORNER=slow ECO_LIBS="$(4)" ECO_ODB=$(1)/6_final.odb ECO_EXTRACT=1 ECO_SPEF=$(2)/eco.spef \
@@ -76,12 +77,12 @@ define eco_stage
 	  $(ECO_SETTINGS) ECO_CORNER=slow ECO_LIBS="$(4)" ECO_ODB=$(2)/6_1_fill.odb ECO_EXTRACT=1 ECO_SPEF=$(2)/check.spef \
 	    $(ECO_REPAIR) && \
 	  $(ECO_SETTINGS) ECO_CORNER=slow ECO_LIBS="$(4)" ECO_ODB=$(2)/6_1_fill.odb ECO_OUT=$(2)/6_1_fill.odb ECO_EXTRACT=0 \
-	    ECO_SPEF=$(2)/check.spef ECO_SDC=constraints/$(3)/flow.sdc ECO_FIXES="electrical" ECO_DIR=$(2) ECO_FILL=1 \
+	    ECO_SPEF=$(2)/check.spef ECO_SDC=constraints/$(3)/flow.sdc ECO_FIXES="$(9)" ECO_DIR=$(2) ECO_FILL=1 \
 	    ECO_CLEAN=$(2)/eco_clean MAX_ROUTING_LAYER=$(6) LAYERS_TCL=$(7) $(ECO_REPAIR) || exit 1; \
 	  [ ! -f $(2)/eco_clean ] || break; \
 	  ECO_ODB=$(2)/6_1_fill.odb openroad -no_init -exit flow/scripts/eco_names.tcl || exit 1; \
 	done; \
-	[ -f $(2)/eco_clean ] || echo "ECO: pins still over the slew or capacitance limits after rounds $(ECO_CHECK_ROUNDS)"
+	[ -f $(2)/eco_clean ] || echo "ECO: pins over the slew or capacitance limits, or setup missed, after rounds $(ECO_CHECK_ROUNDS)"
 	cp $(1)/6_final.sdc $(2)/6_1_fill.sdc
 	cp $(1)/6_final.sdc $(2)/6_final.sdc
 endef
@@ -89,7 +90,7 @@ endef
 flow-chan-eco: flow-chan-gds $(CHAN_FINAL)/6_final.gds
 
 $(CHAN_FINAL)/6_final.gds: $(CHAN_ROUTED)/6_final.odb $(addprefix flow/scripts/,eco_repair.tcl eco_names.tcl corner_spef.tcl)
-	$(call eco_stage,$(CHAN_ROUTED),$(CHAN_FINAL),dorado_chan,$(CHECK_LIBS),$(FAST_LIBS),Metal5,flow/scripts/chan_layers_route.tcl,clock latch design setup hold)
+	$(call eco_stage,$(CHAN_ROUTED),$(CHAN_FINAL),dorado_chan,$(CHECK_LIBS),$(FAST_LIBS),Metal5,flow/scripts/chan_layers_route.tcl,clock latch design setup hold,electrical)
 	$(CHAN_ECO_FLOW) do-6_report do-gds
 
 # One openroad session a corner, from the finished database and its own extraction. The library takes its corner's
@@ -118,7 +119,7 @@ flow-exc-gds: flow-exc-route
 flow-exc-eco: flow-exc-gds $(EXC_FINAL)/6_final.gds
 
 $(EXC_FINAL)/6_final.gds: $(EXC_ROUTED)/6_final.odb $(addprefix flow/scripts/,eco_repair.tcl eco_names.tcl corner_spef.tcl)
-	$(call eco_stage,$(EXC_ROUTED),$(EXC_FINAL),dorado_exc,$(EXC_SLOW_LIBS),$(EXC_FAST_LIBS),TopMetal1,,clock latch design setup hold)
+	$(call eco_stage,$(EXC_ROUTED),$(EXC_FINAL),dorado_exc,$(EXC_SLOW_LIBS),$(EXC_FAST_LIBS),TopMetal1,,clock latch design setup hold,electrical setup)
 	$(EXC_ECO_FLOW) do-6_report do-gds
 
 # ROUTED PICTURES

@@ -416,15 +416,22 @@ proc violating_drivers {} {
   return [dict values $drivers]
 }
 
-# A round on a routed and extracted database that is already inside the limits changes nothing and writes nothing.
+# A round on a routed and extracted database that is already inside the limits, and meets setup where the round
+# repairs setup too, changes nothing and writes nothing. The setup repair of the first session judges its edits
+# before they are routed: on the top of exc-route-6 it ended at +0.056 ns, and the extraction after routing read
+# -0.004 ns, as sign-off did. So a check round that repairs setup also stops only on the extraction's own slack.
 if {"electrical" in $fixes} {
   set over [limit_violators]
-  if {[llength $over] == 0} {
-    utl::info FLW 196 "ECO check at $corner: no pin over the slew or capacitance limits."
+  set setup_slack [sta::worst_slack_cmd max]
+  set setup_met [expr {!("setup" in $fixes) || $setup_slack >= 0.0}]
+  if {[llength $over] == 0 && $setup_met} {
+    utl::info FLW 196 [format "ECO check at %s: no pin over the slew or capacitance limits, worst setup slack %.3f ns." \
+      $corner [expr {$setup_slack * 1e9}]]
     close [open $::env(ECO_CLEAN) w]
     exit
   }
-  utl::info FLW 198 "ECO check at $corner: [llength $over] pins over the slew or capacitance limits: [lrange $over 0 9]"
+  utl::info FLW 198 [format "ECO check at %s: %d pins over the slew or capacitance limits %s, worst setup slack %.3f ns." \
+    $corner [llength $over] [lrange $over 0 9] [expr {$setup_slack * 1e9}]]
 }
 
 if {"design" in $fixes || "electrical" in $fixes} {
