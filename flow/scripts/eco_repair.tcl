@@ -33,9 +33,22 @@ if {$::env(LAYERS_TCL) ne ""} {
 }
 remove_fillers
 global_route -start_incremental
+# Each cell's master and the net on each of its pins are kept, so that a pin swap, which keeps the master, routes
+# its two nets again too: on exc-route-6 the setup repair swapped the inputs of one gate on u_fb/cos_im[16]'s path,
+# and with the master alone as the record those nets kept their old wires.
+proc pin_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    dict set nets [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $nets
+}
 set before {}
+set before_nets {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getMaster]
+  dict set before_nets [$inst getName] [pin_nets $inst]
 }
 set touched {}
 proc touch {net} {
@@ -465,13 +478,29 @@ if {"hold" in $fixes} {
 }
 
 # LEGALIZE
-# Only new and resized cells move. Every net on a new, resized or moved cell is routed again.
+# Only new and resized cells move. Every net on a new or resized cell is routed again, and on a kept cell every
+# net that a pin left or joined.
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [$inst getMaster]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
+    set old_nets [dict get $before_nets $name]
+    set changed 0
+    dict for {pin net_name} [pin_nets $inst] {
+      set old_name [expr {[dict exists $old_nets $pin] ? [dict get $old_nets $pin] : ""}]
+      if {$net_name ne $old_name} {
+        set changed 1
+        foreach moved [list $net_name $old_name] {
+          if {$moved ne "" && [set moved_net [$block findNet $moved]] ne "NULL"} {
+            touch $moved_net
+          }
+        }
+      }
+    }
+    incr swapped $changed
   } else {
     foreach iterm [$inst getITerms] {
       touch [$iterm getNet]
@@ -486,7 +515,7 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-utl::info FLW 183 "ECO at $corner: [dict size $touched] nets to route again."
+utl::info FLW 183 "ECO at $corner: [dict size $touched] nets to route again, $swapped kept cells reconnected."
 foreach kind {max min} {
   utl::info FLW 184 [format "ECO at %s, %s: worst slack %.3f ns." $corner $kind [expr {[sta::worst_slack_cmd $kind] * 1e9}]]
 }
