@@ -470,7 +470,13 @@ if {"design" in $fixes || "electrical" in $fixes} {
 }
 # Rerouting the edited nets moves their slack by a few ps, so setup is repaired to 0.03 ns. Gates are not cloned,
 # since a cloned clock cell splits a clock from its definition.
-if {"setup" in $fixes} {
+# In a check round, the cells that the repair changes lose their nets' extracted parasitics and are judged by wire
+# load, which reads them faster than they route: on exc-route-6 a pin swap read +0.056 ns and extracted at -0.004
+# and -0.012 ns. There the round only sizes cells, to ECO_CHECK_SETUP_MARGIN in its own view.
+if {"setup" in $fixes && "electrical" in $fixes} {
+  repair_timing -setup -setup_margin $::env(ECO_CHECK_SETUP_MARGIN) -skip_gate_cloning -skip_pin_swap -skip_buffering \
+    -verbose
+} elseif {"setup" in $fixes} {
   repair_timing -setup -setup_margin 0.03 -skip_gate_cloning -verbose
 }
 if {"hold" in $fixes} {
