@@ -324,6 +324,61 @@ only, without macros or partitions.
      - 0.382
      - 24,697
      - ``exc_route_4.rst``
+   * - exc-route-6
+     - c763916
+     - top rebuilt from the tree on chan-route-6 in the clone of exc-route-5, with the rebuffer chains removed and the ``u_fb`` sums clocked later; ``signoff run --only timing``: setup open on one endpoint, electrical and clocks pass
+     - -0.004
+     - -0.004
+     - 0.075
+     - 0
+     - not run
+     - not measured
+     - not measured
+     - ``exc_route_6.rst``
+   * - chan-route-7
+     - c763916
+     - make signoff signoff-3: partition rebuilt, whole run **SIGNOFF PASS**, every figure equal to chan-route-6
+     - 0.055
+     - 0
+     - 0.045
+     - 0
+     - 0
+     - 0.316
+     - 24,090
+     - ``signoff_2.rst``
+   * - exc-route-7
+     - c763916
+     - make signoff signoff-3: top to GDS, whole run SIGNOFF OPEN on slack alone (one endpoint in ``u_fb``)
+     - -0.004
+     - -0.004
+     - 0.075
+     - 0
+     - 0
+     - 0.376
+     - 24,087
+     - ``signoff_2.rst``
+   * - chan-route-8
+     - 4d9fc69
+     - make signoff signoff-4: partition rebuilt, whole run **SIGNOFF PASS**, netlist and DEF identical to chan-route-7
+     - 0.055
+     - 0
+     - 0.045
+     - 0
+     - 0
+     - 0.316
+     - 24,090
+     - ``signoff_2.rst``
+   * - exc-route-8
+     - 4d9fc69
+     - make signoff signoff-4 (pending list of a69a54b): top to GDS, whole run **SIGNOFF PASS**
+     - 0.012
+     - 0
+     - 0.075
+     - 0
+     - 0
+     - 0.376
+     - 24,087
+     - ``signoff_2.rst``
 
 The sizing-exc row gives the first setting, ``FB_TAPS`` = 4, and the
 sizing-exc-flow row the final one, ``FB_TAPS`` = 3. The hold of
@@ -336,5 +391,7 @@ from the whole sign-off runs, with sign-off's own extraction and the mode
 SDCs. WNS is the worst setup slack of all modes at slow, and hold the worst
 of all modes and corners. The top's slack is timed through the partition's Liberty views.
 The figures of chan-route-5, exc-route-4, chan-route-6 and exc-route-5 come from the
-whole sign-off runs (``signoff_1.rst``). Those of the trials and of
+whole sign-off runs (``signoff_1.rst``), and so do those of chan-route-7 and
+exc-route-7, chan-route-8 and exc-route-8 (``signoff_2.rst``). Those of exc-route-6 come from a sign-off
+run of the timing group alone. Those of the trials and of
 chan-route-5a come from the flow's or the ECO's own timing, as marked.
