@@ -25,15 +25,15 @@ Outline and supply
   at y = 701.34 um and the VSS taps on the strap at y = 751.34 um. The
   TopMetal2 straps are 5 um wide, run the whole length of the die and
   alternate VDD and VSS every 50 um; TopMetal2 carries nothing else. The IR
-  budget of the block covers the drop from these taps inward (0.91% at full
-  load in exc-route-4), and the chip grid must hold the taps at the supply.
+  budget of the block covers the drop from these taps inward (0.92% at full
+  load in exc-route-8), and the chip grid must hold the taps at the supply.
 
 Pins
 ----
 
 The pins are placed by the flow inside fixed regions, so their exact
 positions move with each placement. The table gives the regions and the
-positions in the layout of exc-route-4, in um from the die's south-west
+positions in the layout of exc-route-8, in um from the die's south-west
 corner along the edge (``flow/scripts/pin_table.tcl`` prints them from a
 database).
 
@@ -44,7 +44,7 @@ database).
      - ports
      - layer
      - region
-     - exc-route-4
+     - exc-route-8
    * - north
      - ``s_cell<n>_*`` and ``scan_in``, ``scan_out`` bits 4n to 4n+3
      - Metal2
@@ -55,7 +55,7 @@ database).
      - ``scan_in``, ``scan_out`` bits 16 to 20, ``scan_en``, ``test_mode``
      - Metal2
      - over the top centre, 20 um clear of the partitions
-     - 4,158 to 4,160 for ``scan_en`` and ``test_mode``
+     - 4,158 to 4,159 for ``scan_en`` and ``test_mode``
    * - south
      - ``m_samp_tdata``, ``m_samp_tvalid``
      - Metal2
@@ -112,9 +112,9 @@ Abutment budgets
 The budgets count from the mean clock arrival at the port registers of the
 block. The chip clock tree must therefore balance the registers of the
 neighbours to those port registers, whose insertion delay is given in the
-Liberty view of the block (6.40 ns at slow in exc-route-5, with the AXI
-divider's offset). In exc-route-4 the partitions' registers sat 0.27 to
-0.34 ns ahead of the top's at slow. Inputs are assumed to be driven by ``sg13g2_buf_4``
+Liberty view of the block (6.42 ns at slow in exc-route-8, with the AXI
+divider's offset). In exc-route-8 the partitions' registers sat 0.31 to
+0.50 ns ahead of the top's mean at slow (4.34 to 4.52 ns against 4.84 ns). Inputs are assumed to be driven by ``sg13g2_buf_4``
 or stronger, and each output to see at most 20 fF.
 
 .. list-table::
@@ -261,8 +261,14 @@ The mode SDCs still source ``sdc.tcl`` of the sign-off installation for
 Open misses
 -----------
 
-The partition signs off (chan-route-6). The top does not yet. Its run
-exc-route-5 on that partition misses setup by 0.680 ns at slow in ``u_fb``,
-and its whole run has left out the DRC deck's extra rule sets. Both are
-listed with their figures in ``signoff/pending``. Views handed over before
-these are closed are preliminary.
+Both levels sign off in all four modes (signoff-4, chan-route-8 and
+exc-route-8), and the views of release 1.0 come from those layouts. Two
+items stay open and are listed in ``signoff/pending``:
+
+- The top's DRC ran without the deck's extra rule sets. On an earlier top
+  layout the parts with the latch-up rule LU.c and the rules not split out
+  did not finish in 5 hours 12 minutes, and they have not been run on the
+  final layout.
+- The 7:4 resampler attenuates its interpolation images by 22.4 dB, with
+  2.37 dB of passband ripple. The upconverter's filtering must allow for
+  this.

@@ -24,16 +24,16 @@ dorado_exc,bench_mbist_cycles,20875
 dorado_exc,bench_mbist_from_ns,5973.6
 dorado_exc,bench_mbist_to_ns,199823
 dorado_exc,bench_out_msps,48.0036
-dorado_exc,cell_area_um2,381986
+dorado_exc,cell_area_um2,376083
 dorado_exc,core_area_um2,1.06683e+07
 dorado_exc,die_area_um2,1.08637e+07
 dorado_exc,excepted_endpoints,804
 dorado_exc,exceptions,18
-dorado_exc,hold_slack_ns,0.092311
+dorado_exc,hold_slack_ns,0.074666
 dorado_exc,max_delays_ns,9.708
 dorado_exc,period_ns,9.708
-dorado_exc,power_mw,145.058
-dorado_exc,setup_slack_ns,-0.679584
+dorado_exc,power_mw,144.963
+dorado_exc,setup_slack_ns,0.011823
 dorado_exc,synth_cells,16058
 dorado_exc,timed_endpoints,27296
-dorado_exc,wire_length_um,1.90431e+06
+dorado_exc,wire_length_um,1.89598e+06

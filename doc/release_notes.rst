@@ -1,0 +1,78 @@
+Dorado-EXC release notes
+========================
+
+Release 1.0
+-----------
+
+Release 1.0 is the first hand-over of Dorado-EXC to chip integration: the
+channel partition ``dorado_chan`` and the top ``dorado_exc`` in IHP SG13G2 at
+103 MHz, built from the checkout by ``make signoff`` (run signoff-4, commit
+4d9fc69, with the pending list of a69a54b) and tagged ``v1.0``.
+
+What is delivered
+~~~~~~~~~~~~~~~~~
+
+- GDS, LEF, Liberty at slow, typical and fast, the final netlist with and
+  without supply pins, SPEF for each corner and an SDC for each mode, for
+  both levels, from ``make handoff`` on the databases of that run. The
+  integration notes (Dorado-EXC integration notes, Hand-off views) list
+  every file.
+- The scan chain definitions of the partition, the top and the die, as DEF
+  SCANCHAINS and tables, from ``make scan-chains`` on the final netlists.
+  The scan shift simulation reads them.
+- The TAP instructions, data registers and the MBIST sequence, in the
+  interface document (Dorado-EXC interface, TAP).
+
+Sign-off
+~~~~~~~~
+
+Both levels give SIGNOFF PASS in all four modes, from the same ``make
+signoff`` run: the partition (chan-route-8) with 28 checks and the top
+(exc-route-8) with 30, ``levels`` included. ``signoff run --release`` on the
+same layouts also gives SIGNOFF PASS, with 29 checks for the partition and 31
+for the top. The project's own checks pass on the final netlists and
+layouts: the floorplan and scan checks, scan shift through all 21 chains,
+the four-state reset check, flat timing (setup +0.012 ns at slow, hold
++0.046 ns at fast) and MBIST through the TAP in 20,874 cycles. The figures
+are in the README's table and in ``runs/signoff_2.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition
+     - top
+   * - setup / hold (ns)
+     - +0.055 / +0.045
+     - +0.012 / +0.075
+   * - full-load power, IR drop
+     - 28.8 mW, 0.27%
+     - 145.0 mW, 0.92%
+   * - clock latency at slow
+     - 2.24 ns
+     - 6.42 ns
+   * - cells placed and routed
+     - 24,090
+     - 24,087
+
+Open items
+~~~~~~~~~~
+
+- The top's DRC ran without the deck's extra rule sets, as a release run
+  does over 10,000 cells. Those sets have not finished on any top layout,
+  and the item stays in ``signoff/pending``.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The top's setup margin is 12 ps at slow. It rests on the ECO's sizing
+  rounds (``runs/exc_route_6.rst``), so a change to the top's placement
+  must be signed off again before its views are used.
+- The 7:4 resampler's 42-tap prototype passes 0 to 3.81 MHz with 2.37 dB of
+  ripple and attenuates the interpolation images by 22.4 dB. This is a
+  property of the frozen RTL's coefficients, listed in ``signoff/pending``.
+- The top's hand-off SDCs source ``sdc.tcl`` of the sign-off installation for
+  ``at_mean_arrival``.
+- The top's port budgets count from the mean clock arrival at its port
+  registers, so the chip clock tree must balance the neighbours to the
+  latency given in the top's Liberty view.

@@ -12,68 +12,71 @@ placed four times) and a top (`dorado_exc`).
 
 ![Routed top dorado_exc: the four partitions in a row over the south corridor, the top logic in the centre column](runs/dorado_exc_route.png)
 
-The routed top of run exc-route-4: `u_chan0` to `u_chan3` stand west to
+The routed top of run exc-route-8: `u_chan0` to `u_chan3` stand west to
 east over the south corridor, which carries the clock trunk and the long top
 wiring, and the top's own logic fills the centre column. The routed
-partition of chan-route-6 is in `runs/dorado_chan_route.png`, and the placed
-levels of the same runs in `runs/dorado_chan_place.png` and
-`runs/dorado_exc_place.png`.
+partition of chan-route-6, whose layout chan-route-8 repeats exactly, is in
+`runs/dorado_chan_route.png`, and the placed levels of chan-route-6 and
+exc-route-4 in `runs/dorado_chan_place.png` and `runs/dorado_exc_place.png`.
 
 ## Status
 
-The design is **not signed off**. `make signoff` has run twice from a
-fresh clone (`runs/signoff_1.rst`). In the second run, at commit d4a4e23,
-the partition `dorado_chan` (run chan-route-6) ends **SIGNOFF PASS** with all
-29 checks passing. That run's top stopped in its tree step on a wrong check,
-since fixed. The top was then built by its own targets on that partition in
-the same clone, at commit 77daeed (run exc-route-5). Its whole run ends
-SIGNOFF FAIL only on three pending rows for misses that it closed, which the
-pending list no longer has, with setup open (-0.680 ns in `u_fb`, listed in
-`signoff/pending`) and `levels` passing. A run with the present pending list
-should end SIGNOFF OPEN on `slack` alone; it has not been run. The partition's figures below come from
-chan-route-6 and the top's from exc-route-5, unless marked. Figures are in
-`runs/signoff.csv`. The RTL is frozen at a299ff2 (see below).
+**Release 1.0** (`doc/release_notes.rst`, tag `v1.0`). One `make signoff`
+from a fresh clone, run signoff-4 at commit 4d9fc69 with the pending list of
+a69a54b, gives **SIGNOFF PASS at both levels** in all four modes and at the
+slow, typical and fast corners: the partition `dorado_chan` (run
+chan-route-8) with 28 checks and the top `dorado_exc` (run exc-route-8) with
+30, `levels` included. The project's own checks on the same layouts pass:
+floorplan and scan, scan shift through all 21 chains, the four-state reset
+check, flat timing and MBIST through the TAP (`runs/signoff_2.rst`).
+`signoff run --release` on the same layouts gives SIGNOFF PASS at both
+levels. `make signoff` itself exits 1, because the partition's second power
+run, the all-macro MBIST window, fails `record` (its power is not the
+full-load figure that `runs/signoff.csv` holds) while its 28 other checks
+pass. The top's setup margin is 12 ps at slow. The table's figures come from
+signoff-4 and are in `runs/signoff.csv`. The RTL is frozen at a299ff2 (see
+below).
 
 | target | limit | measured | where |
 |---|---|---|---|
 | output rate (`bench_out_msps`) | at least 48.0 MS/s | 48.004 | bench, workload run |
-| MBIST through the TAP (`bench_mbist_cycles`) | under 50,000 cycles | 20,875 on RTL; 20,874 on the final netlists of chan-route-5 and exc-route-4 | bench, mbist run; `make mbist-gate` |
+| MBIST through the TAP (`bench_mbist_cycles`) | under 50,000 cycles | 20,875 on RTL; 20,874 on the final netlists | bench, mbist run; `make mbist-gate` |
 | bench on RTL | every run passes | partition 15 of 15, top 16 of 16 | signoff bench |
 | gate simulation, synthesized and final netlists | every run from three random starts and all ones | 24 of 24 at both levels | signoff gatesim |
 | mutants caught | 85% of 30, 70% of 20 | passed at both levels | signoff mutants |
 | coverage, lines / branches | 90% / 90% | passed at both levels | signoff coverage, in CI |
 | planted faults caught | every one | 3 of 3 | signoff faults |
-| setup, every mode and corner | not negative | partition +0.055 ns; top -0.680 ns at slow in func and mbist, 36 endpoints in `u_fb` | signoff slack |
-| hold, every mode and corner | not negative | partition +0.045 ns, top +0.092 ns | signoff slack |
-| flat timing across the hierarchy | not negative | setup -0.680 ns (func, mbist, the top's own `u_fb` paths) and +1.428 ns (shift, capture) at slow; hold +0.046 ns at fast in every mode | `make flat-timing` on exc-route-5 and chan-route-6 |
-| IR drop, full-load window (signed off) | 0.6% partition, 1.0% top | 0.27% partition (28.8 mW), 0.91% top (145.1 mW with the four partitions) | signoff ir |
-| IR drop, MBIST window | the same shares | 0.25% partition (26.4 mW), 0.79% top (125.8 mW, exc-route-4) | `make power-mbist`; the partition's run fails only `record`, whose recorded power is the full-load one |
+| setup, every mode and corner | not negative | partition +0.055 ns, top +0.012 ns (slow, func and mbist) | signoff slack |
+| hold, every mode and corner | not negative | partition +0.045 ns, top +0.075 ns | signoff slack |
+| flat timing across the hierarchy | not negative | setup +0.012 ns (func, mbist) and +1.473 ns (shift, capture) at slow; hold +0.046 ns at fast in every mode | `make flat-timing` |
+| IR drop, full-load window (signed off) | 0.6% partition, 1.0% top | 0.27% partition (28.8 mW), 0.92% top (145.0 mW with the four partitions) | signoff ir |
+| IR drop, MBIST window | the same shares | 0.25% partition (26.4 mW), 0.79% top (126.1 mW) | `make power-mbist`; the partition's run fails only `record`, whose recorded power is the full-load one |
 | DRC, LVS, antennas, routing | clean | clean at both levels; the top's DRC without the deck's extra rule sets (below) | signoff drc, lvs, antenna, routing |
 | slew, capacitance, fanout | Liberty limits, fanout 8 | met at both levels | signoff electrical |
-| clock slew | 150 ps | partition 45 ps, top 119 ps | signoff clocks |
-| clock latency and port skew | ports within 500 ps (top 3% with macros) | partition 2.24 ns, port skew 0.42 ns; top 6.40 ns, port skew met with the AXI divider listed as an offset | signoff clocks |
+| clock slew | 150 ps | partition 45 ps, top 107 ps | signoff clocks |
+| clock latency and port skew | ports within 500 ps (top 3% with macros) | partition 2.24 ns, port skew 0.42 ns; top 6.42 ns, port skew met with the AXI divider listed as an offset | signoff clocks |
 | partition cells | 17,000 planned | 20,866 at synthesis, 24,090 placed and routed | signoff size |
-| top cells (`FB_TAPS` = 3) | 16,000 planned, at most 32,000 | 16,058 at synthesis, 24,697 placed and routed | signoff size, `runs/sizing.rst` |
+| top cells (`FB_TAPS` = 3) | 16,000 planned, at most 32,000 | 16,058 at synthesis, 24,087 placed and routed | signoff size, `runs/sizing.rst` |
 | partition utilization at the final database | 52% within 2 points | 51.8% | own floorplan check |
-| hold buffers | under 10% of cell area | 1.53% partition, 3.29% top | own floorplan checks |
+| hold buffers | under 10% of cell area | 1.53% partition, 3.05% top | own floorplan checks |
 | outline | 5:1, channels at most 50 um, die-area goals | partition 1560 x 1294.02 um (2.02 mm2), die 7370.1 x 1474.02 um (10.86 mm2), channels 39.84 um | own top check, signoff goals |
-| scan | chains within 10% of the mean, flushed on the final netlist | 21 chains within 1.2%; shift simulation passes on the final netlists of chan-route-6 and exc-route-5 | `make scan-chains scan-shift` |
-| four-state reset | no control output unknown after reset | passes on the final netlists of chan-route-6 and exc-route-5 | `make xprop` |
+| scan | chains within 10% of the mean, flushed on the final netlist | 21 chains within 1.2%; shift simulation passes on the final netlists | `make scan-chains scan-shift` |
+| four-state reset | no control output unknown after reset | passes on the final netlists | `make xprop` |
 | layers | partition to Metal5, top to TopMetal1, TopMetal2 power only | held | signoff routing |
 
-Open, with their figures in `signoff/pending`:
+The top's setup closed in three steps, each recorded in `runs/exc_route_6.rst`:
+the rebuffer chains that timing repair strings after the tree are removed,
+the transform sums of `u_fb` are clocked one delay cell later, and the ECO's
+extract-and-check rounds size cells until the extraction meets setup.
 
-- The top's setup misses by 0.680 ns at slow in `u_fb` (36 endpoints, worst
-  `issue_step[0]` to `cos_im[2]`). Global routing already showed -1.33 ns,
-  and the ECO's setup repair, now at sign-off's corner scale, could not
-  close it.
-- Flat timing misses setup by 0.680 ns at the same `u_fb` paths, and meets
-  hold in every mode (+0.046 ns at fast).
+Open, in `signoff/pending`:
+
 - The top's whole run leaves out the DRC deck's extra rule sets
   (`extra_rules = false`, as a release run does over 10,000 cells). Run with
-  them and `patience = 2` on the previous top layout, the main deck and four
-  of their six parts were clean, and the two parts holding the latch-up rule
-  LU.c and the rules not split out had not finished when the run was ended.
+  them and `patience = 2` on an earlier top layout (exc-route-3), the main
+  deck and four of their six parts were clean, and the two parts holding the
+  latch-up rule LU.c and the rules not split out had not finished after
+  5 hours 12 minutes. They have not been run on the final layout.
 - The 7:4 resampler's 42-tap prototype passes 0 to 3.81 MHz with 2.37 dB of
   ripple and attenuates the interpolation images by only 22.4 dB.
 
@@ -89,7 +92,7 @@ start failed on them at the first clock edge (`runs/exc_route_2.rst`).
 
 | folder | contents |
 |---|---|
-| `doc/` | the plan (specification, floorplan and clocking), the interface, the design review table, integration notes |
+| `doc/` | the plan (specification, floorplan and clocking), the interface, the design review table, integration notes, release notes |
 | `model/` | bit-true reference model, the generator of `rtl/dorado_tables_pkg.sv` and of the bench vectors |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the top-level testbench, its SRAM models and the list of open bench items |
