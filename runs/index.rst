@@ -127,6 +127,18 @@ only, without macros or partitions.
      - n/a
      - n/a
      - ``mutants_exc_1.rst``
+   * - mutants-3
+     - 8345788
+     - mutants of both levels passed: partition 27 of 30 and 18 of 20, top
+       29 of 30 and 17 of 20, no survivor reachable from the ports
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``mutants_2.rst``
    * - exc-place-2
      - f888d47
      - detailed placement of the top, six chains, ``FB_TAPS`` = 4
