@@ -16,18 +16,18 @@ level, so every survivor was worked by hand against the RTL and the
 interface note. The bench sees only the top ports, and the partition mutants
 are judged there too. For each survivor we looked for a run that reaches the
 changed register with a value that differs, and for a path from it to a port
-that the bench checks. None of the nine has both, as listed below. No test
-was added, because a check that passes the RTL would pass each of these
-mutants too, and the bench and its vectors are unchanged.
+that the bench checks. None of the nine has both, as listed below. Eight
+change no port under any input that the interface note allows, and the
+ninth differs only where the note states no rule. No test was added, and
+the bench and its vectors are unchanged.
 
 Why no port test reaches them
 -----------------------------
 
 Never-reset registers. A mutant that drops a reset keeps the old value (or
-the random start value of the run) through a reset. The reset of the core
-domain in the middle of traffic in the ``reset_core`` run reaches each of
-these registers with a live value, but each is overwritten or ignored before
-it can matter:
+the random start value of the run) through a reset, as in the core reset
+in the middle of traffic of the ``reset_core`` run. Each of these registers
+is overwritten or ignored before its value can reach a port:
 
 - ``u_playout.next_position`` feeds only the play read address and the
   parity of the sample select. Both are used only while ``playing`` is set,
@@ -45,8 +45,8 @@ it can matter:
   top. The top holds every partition input at its reset value during that
   cycle, and the cell input registers only copy the stream pins while
   ``tready`` is low and nothing is taken, so the partition state is the
-  same one cycle later.
-  The plan already allows partitions to leave reset one cycle apart.
+  same one cycle later. The plan already allows partitions to leave reset
+  one cycle apart.
 
 Reads that no output uses. ``!start`` stuck at 1 in the mapper's
 ``cell_read_en`` adds one FIFO read in the cycle that a channel stops in the
@@ -55,8 +55,9 @@ FIFO clears its pointers, so the word is never mapped. In the top run
 ``!play_parity`` stuck at 1 in ``chan_bank_set`` reads macro 0 of the play
 set along with every read of macro 1. The playout takes the data of macro 1
 for that sample, and the play set has no writes, so no collision arises.
-Both are of the kind that sign-off sets aside without proof. It did not do
-so here because the analysis did not finish on the design.
+Both are of the kind that sign-off's rule sets aside without proof, but
+the rule did not take them here. Its help notes that the analysis may not
+finish on a large design.
 
 States that cannot be reached. Two FIFO mutants change a term that the rest
 of the state makes constant:
@@ -71,6 +72,14 @@ of the state makes constant:
   asserts on every cell, and no symbol can be committed while the rest of a
   dropped one is discarded. So ``room_even`` is always 1 during an even
   discard.
+
+We backed the two FIFO claims in a scratch copy that was not committed. Two
+assertions were added to ``chan_cell_fifo``: no even discard while a symbol
+is held, and no odd symbol written while an odd symbol is held. All 15 bench
+items of the partition passed with them. With only the first half of each
+condition asserted, the ``misalign`` run fails on an even discard and eight
+runs fail on an odd write with a held symbol, so both states are reached and
+the assertions are not vacuous.
 
 A rule the interface note leaves open. ``smp_valid`` stuck at 1 in the
 filter bank's ``sample_live`` makes a channel's sample count from its
@@ -171,5 +180,7 @@ Not checked
   of them has run, since sign-off's own proof timed out on each.
 - The stop timing of ``sample_live`` stays untested until the interface
   note states which sample is the last one of a stopped channel.
-- With no bench change, the bench, coverage and the other checks were not
-  run again for this record.
+- The bench is unchanged. ``--only lock,design,bench`` passes at both
+  levels (15 of 15 and 16 of 16 items). The twelve runs take 32.1 s of
+  simulation together in the partition's check and 30.9 s in the top's,
+  of which ``cfg_change`` takes 22.2 s and 20.5 s.
