@@ -183,4 +183,6 @@ Not checked
 - The bench is unchanged. ``--only lock,design,bench`` passes at both
   levels (15 of 15 and 16 of 16 items). The twelve runs take 32.1 s of
   simulation together in the partition's check and 30.9 s in the top's,
-  of which ``cfg_change`` takes 22.2 s and 20.5 s.
+  of which ``cfg_change`` takes 22.2 s and 20.5 s. Coverage passes at
+  both levels as before: lines 99.7% and branches 99.7% in the partition,
+  lines 99.6% and branches 99.5% in the top.
