@@ -242,10 +242,10 @@ layouts. ``make signoff`` runs it last.
      - slow, typical, fast
      - the whole sign-off run's extraction
    * - SDC
-     - ``LEVEL_func.sdc``, ``LEVEL_mbist.sdc``, ``LEVEL_shift.sdc``,
-       ``LEVEL_capture.sdc``
-     - func, mbist, shift, capture
-     - the mode SDCs, with the files they source written in
+     - ``LEVEL_MODE_CORNER.sdc``, for example ``dorado_exc_func_slow.sdc``
+     - func, mbist, shift, capture, each at slow, typical and fast
+     - ``write_sdc`` in ``flow/scripts/handoff_sdc.tcl``, once the mode's
+       constraints are read on the final database and that corner's SPEF
    * - scan chain definitions
      - ``build/gate/LEVEL/scanchains.def`` and the die's
      -
@@ -255,8 +255,26 @@ layouts. ``make signoff`` runs it last.
      -
      -
 
-The mode SDCs still source ``sdc.tcl`` of the sign-off installation for
-``at_mean_arrival``, so they read in any folder but need that file.
+The hand-off SDCs are plain SDC and source nothing. The port budgets of
+each level count from the clock's mean arrival at its registers. Sign-off
+takes the register nearest that mean at each corner, so each SDC names it
+with ``-reference_pin``, and an SDC belongs to the corner in its name. The
+SDCs set propagated clocks, the 5% derates and on-chip variation. Sign-off
+also times recovery, removal and clock gating checks, which an STA session
+turns on by its own settings (in OpenSTA, ``sta_recovery_removal_checks_enabled``
+and ``sta_gated_clock_checks_enabled``).
+
+``make handoff`` ends with ``make handoff-check``, which times the hand-off
+set alone in plain ``sta`` sessions. Each session runs in an empty folder
+and reads the kit's Liberty as the flow installs it (standard cells of
+revision 0.1.3 from the platform, SRAMs from the PDK), one level's netlist
+and SPEF, for the top the partition's hand-off Liberty, and one mode SDC.
+It times setup at slow and hold at fast in every mode. The check fails when
+a file is missing, when an SDC sources a script or names the sign-off
+helpers, when a session ends without a slack, or when a worst slack is more
+than 5 ps from the whole run's. The PDK also carries a later revision
+(0.1.4) of the standard-cell Liberty, whose pin capacitance ranges differ.
+The views were not timed with it.
 
 Open misses
 -----------
