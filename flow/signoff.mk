@@ -1,5 +1,5 @@
-.PHONY: signoff signoff-chan-runs signoff-exc-build signoff-exc-runs signoff-gate flat-timing handoff power-mbist \
-  floorplan-final
+.PHONY: signoff signoff-chan-runs signoff-chan-release signoff-exc-build signoff-exc-runs signoff-gate flat-timing handoff handoff-check \
+  power-mbist floorplan-final drc-extra
 
 # FLAT TIMING
 # Both levels at once, from the final netlists and parasitics of the whole sign-off runs. The script's settings
@@ -9,21 +9,22 @@ flat-timing:
 	  sta -no_init -no_splash -exit flow/scripts/flat_timing.tcl
 
 # HAND-OFF VIEWS
-# Each level's folder gets its GDS, abstract, Liberty and parasitics per corner, final netlist and mode SDCs. A
-# mode SDC is handed over with the files that it sources written in, so it reads from any folder. It still sources
-# sdc.tcl of the sign-off install for at_mean_arrival.
+# Each level's folder gets its GDS, abstract, Liberty and parasitics per corner, final netlist and an SDC for each
+# mode and corner. The SDCs are written from the final database by write_sdc once the mode's constraints are read
+# on that corner's extraction, so the port budgets stand as plain commands against the register that sign-off took
+# as the mean arrival at that corner.
 HANDOFF = build/handoff
+HANDOFF_LOGS = build/handoff_logs
 EXC_VIEWS = build/views/dorado_exc
 # The top's final folder, as signoff/dorado_exc.toml names it
 EXC_LAYOUT = $(EXC_FINAL)
 SIGNOFF_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 SIGNOFF_MODES = func mbist shift capture
-SDC_INLINE = awk 'function take(file, line, status) { \
-  while ((status = (getline line < file)) > 0) { if (line ~ /^source constraints\//) take(substr(line, 8)); else print line } \
-  if (status < 0) { print "cannot read " file > "/dev/stderr"; exit 1 } \
-  close(file) } BEGIN { take(ARGV[1]) }'
+HANDOFF_JOBS ?= 4
+HANDOFF_SDC = openroad -no_init -threads 2 -exit flow/scripts/handoff_sdc.tcl
 
-# $(1) level, $(2) its GDS, $(3) the folder of its LEF and Liberty views
+# $(1) level, $(2) its GDS, $(3) the folder of its LEF and Liberty views, $(4) its final database, $(5) the folder
+# of the partition's views for the top, or nothing
 define handoff_level
 rm -rf $(HANDOFF)/$(1)
 mkdir -p $(HANDOFF)/$(1)
@@ -37,15 +38,23 @@ for pair in $(SIGNOFF_CORNERS); do \
   take $(3)/$(1)_$$corner.lib $(HANDOFF)/$(1)/$(1)_$$corner.lib; \
   take $(SIGNOFF_OUT)/$(1)/parasitics/$${pair#*:}.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef; \
 done; \
-for mode in $(SIGNOFF_MODES); do \
-  $(SDC_INLINE) constraints/$(1)/$$mode.sdc > $(HANDOFF)/$(1)/$(1)_$$mode.sdc || missing=$$((missing + 1)); \
-done; \
 [ $$missing -eq 0 ] || { echo "handoff: $(1) is incomplete"; exit 1; }
+rm -rf $(HANDOFF_LOGS)/$(1)
+mkdir -p $(HANDOFF_LOGS)/$(1)
+( $(foreach corner,slow typ fast,$(foreach mode,$(SIGNOFF_MODES),\
+  echo "$(corner) $(mode) $(VIEW_LIBS_$(corner)) $(if $(5),$(5)/dorado_chan_$(corner).lib)";)) ) > $(HANDOFF_LOGS)/$(1)/sessions
+tr '\n' '\0' < $(HANDOFF_LOGS)/$(1)/sessions | xargs -0 -P $(HANDOFF_JOBS) -I {} bash -c \
+  'read -r corner mode libs <<< "$$1"; \
+  HANDOFF_LIBS="$$libs" HANDOFF_ODB=$(4) HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_$$corner.spef \
+  HANDOFF_MODE_SDC=constraints/$(1)/$$mode.sdc HANDOFF_SDC=$(HANDOFF)/$(1)/$(1)_$${mode}_$$corner.sdc \
+  $(HANDOFF_SDC) > $(HANDOFF_LOGS)/$(1)/sdc_$${mode}_$$corner.log 2>&1 || \
+  { echo "handoff: write_sdc failed for $(1) $$mode $$corner"; exit 1; }' _ {}
 endef
 
 # The top's views are written afresh each time, as the partition's are: one corner to a session, without the
 # ports' driving cells, and with the partition read through its own views. The abstract comes with the slow view.
-# Nothing upstream is rebuilt here, so the views always match the layouts that were signed off.
+# Nothing upstream is rebuilt here, so the views always match the layouts that were signed off. The hand-off set
+# is then timed in plain sta sessions and held to the whole runs' worst slacks.
 handoff:
 	rm -rf $(EXC_VIEWS)
 	mkdir -p $(EXC_VIEWS)
@@ -53,79 +62,101 @@ handoff:
 	  VIEW_ODB=$(EXC_LAYOUT)/6_final.odb VIEW_SDC=$(EXC_LAYOUT)/6_final.sdc VIEW_DIR=$(EXC_VIEWS) \
 	  VIEW_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules \
 	  openroad -no_init -threads 4 -exit flow/scripts/chan_views.tcl &&) true
-	$(call handoff_level,dorado_chan,$(CHAN_FINAL)/6_final.gds,$(CHAN_FINAL))
-	$(call handoff_level,dorado_exc,$(EXC_LAYOUT)/6_final.gds,$(EXC_VIEWS))
+	$(call handoff_level,dorado_chan,$(CHAN_FINAL)/6_final.gds,$(CHAN_FINAL),$(CHAN_FINAL)/6_final.odb,)
+	$(call handoff_level,dorado_exc,$(EXC_LAYOUT)/6_final.gds,$(EXC_VIEWS),$(EXC_LAYOUT)/6_final.odb,$(CHAN_FINAL))
 	HANDOFF_ODB=$(CHAN_FINAL)/6_final.odb HANDOFF_NETLIST=$(HANDOFF)/dorado_chan/dorado_chan_supply.v \
 	  openroad -no_init -threads 1 -exit flow/scripts/supply_netlist.tcl
 	HANDOFF_ODB=$(EXC_LAYOUT)/6_final.odb HANDOFF_NETLIST=$(HANDOFF)/dorado_exc/dorado_exc_supply.v \
 	  openroad -no_init -threads 1 -exit flow/scripts/supply_netlist.tcl
+	$(MAKE) --no-print-directory handoff-check
 	ls -l $(HANDOFF)/dorado_chan $(HANDOFF)/dorado_exc
 
+# The hand-off set alone, in plain sta: the kit's Liberty, one level's netlist and SPEF, the partition's Liberty for
+# the top and one mode SDC. Setup at slow and hold at fast must come within 5 ps of the whole runs.
+handoff-check:
+	HANDOFF_JOBS=$(HANDOFF_JOBS) flow/checks/check_handoff.sh $(HANDOFF) $(SIGNOFF_OUT)
+
 # WHOLE SIGN-OFF
-# Every level is built from the checkout to GDS, signed off whole, and checked by the project's own scripts on
-# the final layouts. It takes hours and stays out of CI. A failed step does not stop the next ones, except that
-# nothing is judged without a finished build. The whole runs sign off the full-load window, and the all-macro MBIST
-# window runs through the same configurations. The partition's MBIST run is a whole run, because the top takes a
-# partition's power only from a whole run's report.
+# Every level is built from the checkout to GDS, signed off whole, released and checked by the project's own
+# scripts on the final layouts. It takes hours and stays out of CI. A failed step does not stop the next ones,
+# except that nothing is judged without a finished build. The whole runs sign off the full-load window. The
+# partition's all-macro MBIST window is a whole run of its own under the name dorado_chan-mbist, so that its record
+# holds that window's figures, and the top's MBIST window takes the partition's power from its report.
 SIGNOFF_JOBS ?= 7
 # The whole runs write their figures to runs/signoff.csv.
 SIGNOFF_RECORD ?= --record
 SIGNOFF_LOGS = $(SIGNOFF_OUT)/make
-SIGNOFF_BUILD = flow-chan-views flow-exc-eco
 MBIST_ARGS = -D power_run=mbist -D power_mode=mbist -D power_window=mbist
-CHAN_MBIST = signoff run signoff/dorado_chan.toml -j $(SIGNOFF_JOBS) $(MBIST_ARGS) --out $(SIGNOFF_OUT)/dorado_chan.mbist
+CHAN_MBIST = signoff run signoff/dorado_chan.toml -j $(SIGNOFF_JOBS) $(MBIST_ARGS) -D run_name=dorado_chan-mbist \
+  $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/dorado_chan.mbist
 EXC_MBIST = signoff run signoff/dorado_exc.toml -j $(SIGNOFF_JOBS) --only power,ir $(MBIST_ARGS) \
   -D chan_report=$(SIGNOFF_OUT)/dorado_chan.mbist/report.json --out $(SIGNOFF_OUT)/dorado_exc.mbist
+CHAN_RELEASE = signoff run signoff/dorado_chan.toml -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/dorado_chan.release
+EXC_RELEASE = signoff run signoff/dorado_exc.toml -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/dorado_exc.release
 GATE_FINAL = GATE_CHAN_DESIGN=$(CHAN_FINAL)/6_final.odb GATE_EXC_DESIGN=$(EXC_LAYOUT)/6_final.odb
 
-# $(1) step, $(2) command. The summary keeps each step's status and the last line that it printed. Nothing is
-# judged once a build step has failed.
+# $(1) step, $(2) the verdict that a sign-off run must end with (PASS, or PARTIAL for a run of some checks), or
+# nothing for the project's own scripts, $(3) command. A step passes only when its command exits 0 and, for a
+# sign-off run, its last line gives that verdict with nothing open. The summary keeps each step's word and the
+# last line that it printed. Nothing is judged once a build step has failed.
 define signoff_step
 @echo "== $(1)"; \
 if grep -q '^build_\S* [^p]' $(SIGNOFF_LOGS)/summary; then \
   echo "$(1) skipped" >> $(SIGNOFF_LOGS)/summary; \
 else \
-  ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+  ( $(3) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
   status=$$?; \
   last=$$(tail -n 1 $(SIGNOFF_LOGS)/$(1).log); \
-  if [ $$status -ne 0 ]; then word=FAIL; elif [[ $$last =~ ^SIGNOFF\ (OPEN|PARTIAL) ]]; then word=open; else word=pass; fi; \
+  word=pass; \
+  if [ $$status -ne 0 ]; then \
+    word=FAIL; \
+  elif [ -n "$(2)" ] && { [[ ! $$last =~ ^SIGNOFF\ $(2)\  ]] || [[ $$last == *"open:"* ]]; }; then \
+    word=FAIL; \
+  fi; \
   echo "$(1) $$word $$last" >> $(SIGNOFF_LOGS)/summary; \
   echo "$(1) $$word $$last"; \
 fi
 endef
 
-# The partition's runs go beside the top's build, and the gate-level checks beside the top's runs, each side on
-# about half of the cores.
+# The partition's runs go beside the top's build. After that the top's runs and the hand-off go on about half of the
+# cores, the partition's release run and the top's MBIST window on the other half, and the gate-level checks, which
+# take a core each, beside them.
 signoff:
 	@[ -z "$$CI" ] || { echo "make signoff takes hours and does not run in CI"; exit 1; }
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); touch $(SIGNOFF_LOGS)/summary
-	$(call signoff_step,build_chan,$(MAKE) --no-print-directory flow-chan-views)
+	@git rev-parse HEAD > $(SIGNOFF_LOGS)/commit; git status --porcelain > $(SIGNOFF_LOGS)/changes
+	$(call signoff_step,build_chan,,$(MAKE) --no-print-directory flow-chan-views)
 	@$(MAKE) --no-print-directory signoff-chan-runs & chan=$$!; \
 	$(MAKE) --no-print-directory signoff-exc-build; wait $$chan
 	@$(MAKE) --no-print-directory signoff-gate & gate=$$!; \
-	$(MAKE) --no-print-directory signoff-exc-runs; wait $$gate
-	@echo; echo "make signoff, logs in $(SIGNOFF_LOGS)"; \
+	$(MAKE) --no-print-directory signoff-chan-release & release=$$!; \
+	$(MAKE) --no-print-directory signoff-exc-runs; wait $$gate $$release
+	@echo; echo "make signoff at $$(cat $(SIGNOFF_LOGS)/commit), logs in $(SIGNOFF_LOGS)"; \
 	while read -r step word last; do printf "%-12s %-8s %s\n" "$$step" "$$word" "$$last"; done < $(SIGNOFF_LOGS)/summary; \
-	! grep -qE '^\S+ (FAIL|skipped)' $(SIGNOFF_LOGS)/summary
+	! grep -qvE '^\S+ pass' $(SIGNOFF_LOGS)/summary
 
 signoff-chan-runs:
-	$(call signoff_step,dorado_chan,signoff run signoff/dorado_chan.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD))
-	$(call signoff_step,chan_mbist,$(CHAN_MBIST))
+	$(call signoff_step,dorado_chan,PASS,signoff run signoff/dorado_chan.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD))
+	$(call signoff_step,chan_mbist,PASS,$(CHAN_MBIST))
 
 signoff-exc-build:
-	$(call signoff_step,build_exc,$(MAKE) --no-print-directory flow-exc-eco)
+	$(call signoff_step,build_exc,,$(MAKE) --no-print-directory flow-exc-eco)
 
 signoff-exc-runs:
-	$(call signoff_step,dorado_exc,signoff run signoff/dorado_exc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD))
-	$(call signoff_step,exc_mbist,$(EXC_MBIST))
-	$(call signoff_step,flat_timing,$(MAKE) --no-print-directory flat-timing)
-	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
+	$(call signoff_step,dorado_exc,PASS,signoff run signoff/dorado_exc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD))
+	$(call signoff_step,exc_release,PASS,$(EXC_RELEASE))
+	$(call signoff_step,flat_timing,,$(MAKE) --no-print-directory flat-timing)
+	$(call signoff_step,handoff,,$(MAKE) --no-print-directory handoff)
+
+signoff-chan-release:
+	$(call signoff_step,chan_release,PASS,$(CHAN_RELEASE))
+	$(call signoff_step,exc_mbist,PARTIAL,$(EXC_MBIST))
 
 signoff-gate:
-	$(call signoff_step,floorplan,$(MAKE) --no-print-directory floorplan-final)
-	$(call signoff_step,scan_shift,$(MAKE) --no-print-directory scan-shift $(GATE_FINAL))
-	$(call signoff_step,xprop,$(MAKE) --no-print-directory xprop $(GATE_FINAL))
-	$(call signoff_step,mbist_gate,$(MAKE) --no-print-directory mbist-gate $(GATE_FINAL))
+	$(call signoff_step,floorplan,,$(MAKE) --no-print-directory floorplan-final)
+	$(call signoff_step,scan_shift,,$(MAKE) --no-print-directory scan-shift $(GATE_FINAL))
+	$(call signoff_step,xprop,,$(MAKE) --no-print-directory xprop $(GATE_FINAL))
+	$(call signoff_step,mbist_gate,,$(MAKE) --no-print-directory mbist-gate $(GATE_FINAL))
 
 # MBIST POWER
 power-mbist:
@@ -138,3 +169,17 @@ floorplan-final:
 	  openroad -no_init -threads 1 -exit flow/checks/check_chan_floorplan.tcl
 	CHECK_ODB=$(EXC_LAYOUT)/6_final.odb CHECK_CONFIG=flow/dorado_exc/config.mk CHECK_CHAN_ODB=$(CHAN_FINAL)/6_final.odb \
 	  openroad -no_init -threads 1 -exit flow/checks/check_exc_floorplan.tcl
+
+# DRC WITH THE EXTRA RULE SETS
+# The top's whole run leaves the deck's extra rule sets out. This runs drc alone with them, from the top's
+# configuration without its [decks] table and with a time-out that fits a working day.
+DRC_EXTRA_PATIENCE ?= 1.3
+DRC_EXTRA_JOBS ?= 4
+DRC_EXTRA = build/drc_extra
+
+drc-extra:
+	mkdir -p $(DRC_EXTRA)
+	{ echo "patience = $(DRC_EXTRA_PATIENCE)"; echo 'name = "dorado_exc"'; sed '/^\[decks\]/,$$d' signoff/dorado_exc.toml; } \
+	  > $(DRC_EXTRA)/dorado_exc.toml
+	sha256sum $(EXC_LAYOUT)/6_final.gds | tee $(DRC_EXTRA)/checked_gds.sha256
+	signoff run $(DRC_EXTRA)/dorado_exc.toml -j $(DRC_EXTRA_JOBS) --only drc --out $(SIGNOFF_OUT)/dorado_exc.drc_extra

@@ -144,10 +144,8 @@ patch = "tests/faults/fifo_mask_stuck.patch"
 fails = "bench"
 
 # DRC
-# The deck's extra rule sets outlast a run on this 10.4 mm2 die. A DRC run with them on the GDS of exc-route-2 ran
-# the main deck clean and four of their six parts clean within 35 minutes, but the two parts that hold the latch-up
-# rule LU.c and the rules not split out had not finished after 180 minutes, the time-out of one deck run, and the run
-# ended in error. The whole run leaves the extra rule sets out, as a release run does for a block of over 10,000
-# cells; the main deck runs in full.
+# The deck's extra rule sets outlast a whole run on this 10.86 mm2 die, so the whole run leaves them out, as a
+# release run does for a block of over 10,000 cells, and runs the main deck in full. make drc-extra runs drc alone
+# with them.
 [decks]
 extra_rules = false
