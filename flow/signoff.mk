@@ -10,9 +10,10 @@ flat-timing:
 
 # HAND-OFF VIEWS
 # Each level's folder gets its GDS, abstract, Liberty and parasitics per corner, final netlist and an SDC for each
-# mode and corner. The SDCs are written from the final database by write_sdc once the mode's constraints are read
-# on that corner's extraction, so the port budgets stand as plain commands against the register that sign-off took
-# as the mean arrival at that corner.
+# mode and corner. The SDCs are written by write_sdc once the mode's constraints are read on the whole run's own
+# database and that corner's extraction. The port budgets then stand as plain commands against the register that
+# sign-off took as the mean arrival at that corner. The flow's 6_final.odb would give other clock latencies, and
+# another register.
 HANDOFF = build/handoff
 HANDOFF_LOGS = build/handoff_logs
 EXC_VIEWS = build/views/dorado_exc
@@ -23,8 +24,8 @@ SIGNOFF_MODES = func mbist shift capture
 HANDOFF_JOBS ?= 4
 HANDOFF_SDC = openroad -no_init -threads 2 -exit flow/scripts/handoff_sdc.tcl
 
-# $(1) level, $(2) its GDS, $(3) the folder of its LEF and Liberty views, $(4) its final database, $(5) the folder
-# of the partition's views for the top, or nothing
+# $(1) level, $(2) its GDS, $(3) the folder of its LEF and Liberty views, $(4) the whole run's database, $(5) the
+# folder of the partition's views for the top, or nothing
 define handoff_level
 rm -rf $(HANDOFF)/$(1)
 mkdir -p $(HANDOFF)/$(1)
@@ -62,8 +63,8 @@ handoff:
 	  VIEW_ODB=$(EXC_LAYOUT)/6_final.odb VIEW_SDC=$(EXC_LAYOUT)/6_final.sdc VIEW_DIR=$(EXC_VIEWS) \
 	  VIEW_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules \
 	  openroad -no_init -threads 4 -exit flow/scripts/chan_views.tcl &&) true
-	$(call handoff_level,dorado_chan,$(CHAN_FINAL)/6_final.gds,$(CHAN_FINAL),$(CHAN_FINAL)/6_final.odb,)
-	$(call handoff_level,dorado_exc,$(EXC_LAYOUT)/6_final.gds,$(EXC_VIEWS),$(EXC_LAYOUT)/6_final.odb,$(CHAN_FINAL))
+	$(call handoff_level,dorado_chan,$(CHAN_FINAL)/6_final.gds,$(CHAN_FINAL),$(SIGNOFF_OUT)/dorado_chan/layout/final.odb,)
+	$(call handoff_level,dorado_exc,$(EXC_LAYOUT)/6_final.gds,$(EXC_VIEWS),$(SIGNOFF_OUT)/dorado_exc/layout/final.odb,$(CHAN_FINAL))
 	HANDOFF_ODB=$(CHAN_FINAL)/6_final.odb HANDOFF_NETLIST=$(HANDOFF)/dorado_chan/dorado_chan_supply.v \
 	  openroad -no_init -threads 1 -exit flow/scripts/supply_netlist.tcl
 	HANDOFF_ODB=$(EXC_LAYOUT)/6_final.odb HANDOFF_NETLIST=$(HANDOFF)/dorado_exc/dorado_exc_supply.v \

@@ -85,6 +85,10 @@ for row in pathlib.Path(sessions).read_text().splitlines():
         print(f"FAIL {level} {mode} {corner}: the session did not end with one slack; see {work}/{level}_{mode}_{corner}/session.log")
         failed += 1
         continue
+    if unplaced := re.findall(r"^Warning \d+: .*\.spef line \d+, .* not found", log, re.M):
+        print(f"FAIL {level} {mode} {corner}: {len(unplaced)} SPEF names are not in the netlist; see {work}/{level}_{mode}_{corner}/session.log")
+        failed += 1
+        continue
     word = "setup" if side == "max" else "hold"
     figures = json.loads((signoff / level / "report.json").read_text()).get("figures", {})
     key = f"{word}_slack_{mode}_{full[corner]}_ns"

@@ -20,11 +20,9 @@ rename source {}
 rename source_outside_sdc source
 
 # PARASITICS
-# Read after the SDC, so that every net's reduced model sees the port loads.
-set divider [lindex [exec grep -m1 DIVIDER $::env(HANDOFF_SPEF)] 1]
-sta::set_path_divider $divider
+# Read after the SDC, so that every net's reduced model sees the port loads. The SPEF is read with sta's default
+# divider, because with the SPEF's own one set, as for a database, the netlist's names are not found.
 read_spef $::env(HANDOFF_SPEF)
-sta::set_path_divider /
 
 # SLACK
 # Recovery, removal and clock gating checks are timed as in sign-off.
