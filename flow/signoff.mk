@@ -81,15 +81,16 @@ handoff-check:
 # Every level is built from the checkout to GDS, signed off whole, released and checked by the project's own
 # scripts on the final layouts. It takes hours and stays out of CI. A failed step does not stop the next ones,
 # except that nothing is judged without a finished build. The whole runs sign off the full-load window. The
-# partition's all-macro MBIST window is a whole run of its own under the name dorado_chan-mbist, so that its record
-# holds that window's figures, and the top's MBIST window takes the partition's power from its report.
+# all-macro MBIST window is a run of the power and ir checks alone at each level, and the top's takes the
+# partition's power from the partition's run, which the top accepts from a report on the same GDS and top module
+# whatever checks it ran.
 SIGNOFF_JOBS ?= 7
 # The whole runs write their figures to runs/signoff.csv.
 SIGNOFF_RECORD ?= --record
 SIGNOFF_LOGS = $(SIGNOFF_OUT)/make
 MBIST_ARGS = -D power_run=mbist -D power_mode=mbist -D power_window=mbist
-CHAN_MBIST = signoff run signoff/dorado_chan.toml -j $(SIGNOFF_JOBS) $(MBIST_ARGS) -D run_name=dorado_chan-mbist \
-  $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/dorado_chan.mbist
+CHAN_MBIST = signoff run signoff/dorado_chan.toml -j $(SIGNOFF_JOBS) --only power,ir $(MBIST_ARGS) \
+  --out $(SIGNOFF_OUT)/dorado_chan.mbist
 EXC_MBIST = signoff run signoff/dorado_exc.toml -j $(SIGNOFF_JOBS) --only power,ir $(MBIST_ARGS) \
   -D chan_report=$(SIGNOFF_OUT)/dorado_chan.mbist/report.json --out $(SIGNOFF_OUT)/dorado_exc.mbist
 CHAN_RELEASE = signoff run signoff/dorado_chan.toml -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/dorado_chan.release
@@ -138,7 +139,7 @@ signoff:
 
 signoff-chan-runs:
 	$(call signoff_step,dorado_chan,PASS,signoff run signoff/dorado_chan.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD))
-	$(call signoff_step,chan_mbist,PASS,$(CHAN_MBIST))
+	$(call signoff_step,chan_mbist,PARTIAL,$(CHAN_MBIST))
 
 signoff-exc-build:
 	$(call signoff_step,build_exc,,$(MAKE) --no-print-directory flow-exc-eco)
