@@ -128,5 +128,7 @@ need ImageMagick.
 | `make floorplan-final` | the floorplan, scan and hold-buffer checks on both final databases |
 | `make flat-timing` | flat timing of both levels from the whole sign-off runs' netlists and parasitics, with the clock report |
 | `make power-mbist` | the all-macro MBIST power and IR window at both levels; the whole runs sign off the full-load window |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and mode SDCs of both levels in `build/handoff` |
-| `make signoff` | every level from the checkout to GDS, the whole `signoff run` of both, and the project's own scripts; it takes hours and does not run in CI |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and an SDC per mode and corner for both levels in `build/handoff`, then `make handoff-check` |
+| `make handoff-check` | times the hand-off set alone in plain `sta`, setup at slow and hold at fast in every mode, against the whole runs' worst slacks |
+| `make drc-extra` | the top's DRC with the deck's extra rule sets, alone, with its own output folder |
+| `make signoff` | every level from the checkout to GDS, the whole and release `signoff run` of both, the MBIST windows, the project's own scripts and the hand-off views; it exits 0 only when every step passes, takes hours and does not run in CI |
