@@ -1,6 +1,51 @@
 Dorado-EXC release notes
 ========================
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 hands over the layouts of release 1.0 unchanged, with a
+sign-off that chip integration can repeat and read without help. It is
+built by one ``make signoff`` from a fresh clone at one commit (run
+signoff-5, commit @COMMIT@), tagged ``v1.0.1``. The RTL, the flow and the
+targets are those of 1.0.
+
+What changed
+~~~~~~~~~~~~
+
+- ``make signoff`` exits 0 exactly when every step passes. A sign-off step
+  passes only when it ends in the verdict it is run for (SIGNOFF PASS for a
+  whole or release run, SIGNOFF PARTIAL with nothing open for a run of
+  some checks), and the summary lists every step's word.
+- The all-macro MBIST window is a run of the ``power`` and ``ir`` checks at
+  each level. The top takes the partition's power from that run's report,
+  so no whole run fails ``record`` any more.
+- ``signoff run --release`` runs at both levels inside ``make signoff``, on
+  the same databases, each in its own folder.
+- The hand-off SDCs are plain SDC, one per level, mode and corner, written
+  by ``write_sdc`` on the whole run's database. The port budgets name the
+  register that sign-off took as the mean clock arrival with
+  ``-reference_pin``, and nothing is sourced. ``make handoff-check`` times
+  them in plain ``sta`` against the whole runs (integration notes,
+  Hand-off views).
+- ``make drc-extra`` runs the top's DRC with the deck's extra rule sets
+  alone. A third attempt is recorded in ``runs/drc_extra_1.rst``.
+
+Sign-off
+~~~~~~~~
+
+@SIGNOFF@
+
+Open items
+~~~~~~~~~~
+
+- The top's DRC with the deck's extra rule sets has not finished on any
+  top layout. On a rebuild of the released layout the four parts that run
+  together held 13 to 20 GB each within ten minutes and the 48 GB machine
+  ended three of them. The item stays in ``signoff/pending``.
+- The resampler's images, the 12 ps setup margin of the top and the other
+  limitations of release 1.0 below are unchanged.
+
 Release 1.0
 -----------
 

@@ -1,5 +1,5 @@
 .PHONY: signoff signoff-chan-runs signoff-chan-release signoff-exc-build signoff-exc-runs signoff-gate flat-timing handoff handoff-check \
-  power-mbist floorplan-final drc-extra
+  power-mbist floorplan-final drc-extra gds-digest
 
 # FLAT TIMING
 # Both levels at once, from the final netlists and parasitics of the whole sign-off runs. The script's settings
@@ -183,5 +183,10 @@ drc-extra:
 	mkdir -p $(DRC_EXTRA)
 	{ echo "patience = $(DRC_EXTRA_PATIENCE)"; echo 'name = "dorado_exc"'; sed '/^\[decks\]/,$$d' signoff/dorado_exc.toml; } \
 	  > $(DRC_EXTRA)/dorado_exc.toml
-	sha256sum $(EXC_LAYOUT)/6_final.gds | tee $(DRC_EXTRA)/checked_gds.sha256
+	$(PYTHON) flow/scripts/gds_digest.py $(EXC_LAYOUT)/6_final.gds $(CHAN_FINAL)/6_final.gds | tee $(DRC_EXTRA)/checked_gds.sha256
 	signoff run $(DRC_EXTRA)/dorado_exc.toml -j $(DRC_EXTRA_JOBS) --only drc --out $(SIGNOFF_OUT)/dorado_exc.drc_extra
+
+# LAYOUT DIGESTS
+# The GDS of both levels, hashed with their write dates set to zero, so that two builds of one layout agree.
+gds-digest:
+	$(PYTHON) flow/scripts/gds_digest.py $(CHAN_FINAL)/6_final.gds $(EXC_LAYOUT)/6_final.gds

@@ -42,10 +42,21 @@ The run was started on the final GDS of exc-route-9, a rebuild of release
 1.0 at 8345788, with ``make drc-extra``'s configuration (the top's
 configuration without its ``[decks]`` table), ``patience = 1.1`` (198
 minutes a deck run) and four cores, beside ``make signoff`` signoff-5 at
-nice 2. Its GDS and the partition's, as checked::
+nice 2. The session began on a new machine with no build, so the run could
+start only once a top GDS existed, 3 hours 10 minutes in.
 
-    d80c2d7cb67c7aff74856310667702c1fe4662d2519e43a26aa6a2a9480491b9  dorado_exc/eco/6_final.gds
-    658fd5139a5636aedfaf214a59668889994d8e9512edd3c1c3e63777c90c89ed  dorado_chan/eco/6_final.gds
+The GDS checked is the released one. A stream holds its write dates, so the
+byte checksums of two builds differ, and ``flow/scripts/gds_digest.py``
+hashes each GDS with those dates set to zero (``make gds-digest``). The
+GDS of exc-route-9 and that of signoff-5 (exc-route-10), built at
+different commits and times, agree, and so do the partitions'::
+
+    85c557297068758db8a903774431ad7322fb74984302caee8a68cfea33e47f0d  exc-route-9 and exc-route-10, dorado_exc
+    859c9e38bc3b635f483a4307e6507f08cf4d6ed65f2b2c67bd2469b6fa90cf94  chan-route-9 and chan-route-10, dorado_chan
+
+The plain byte checksums of the two top GDS differ in 2,034 bytes, all
+dates. With one coordinate byte of an XY record changed in a copy of the
+partition's GDS, the digest changed (``7605412d...``).
 
 Every five minutes the KLayout processes' CPU time and resident memory and
 the machine's memory were sampled. The four first parts (``extra4``,
@@ -70,13 +81,17 @@ to ``/dev/null`` in flat mode, so a log shows only whether its part ended.
 What it needs
 -------------
 
-On the top each extra part holds 10 to 20 GB within minutes and grows, so
-the four parts that sign-off starts together need well over 48 GB. On this
-machine they can't run side by side, and with ``-j 2`` sign-off runs the
-extra deck uncut in one process, whose time is the sum of the parts (the
-LU.c part alone ran over 5 hours on exc-route-3). A machine with about
-100 GB or more, left to this run alone for a day, is what the figures ask
-for. Neither is available in a working session here, so no fourth attempt
-was made. The row stays in ``signoff/pending`` and ``extra_rules = false``
-stays in the top's configuration. The memory of the two earlier attempts
-is not known.
+The partition's whole run in signoff-5 ran the same six parts on its
+2.02 mm2 die, four at a time, and the largest of its two-minute memory
+samples was 1.7 GB. The LU.c part took 19 minutes and the rules not split
+out 21, and all nine deck runs were done within 21 minutes. On the top,
+5.4 times the area, each extra part holds 10 to 20 GB within minutes and
+grows, so the four parts that sign-off starts together need well over
+48 GB. On this machine they can't run side by side, and with ``-j 2``
+sign-off runs the extra deck uncut in one process, whose time is the sum of
+the parts (the LU.c part alone ran over 5 hours on exc-route-3). The
+figures ask for a machine with about twice this memory, left to the run
+alone for many hours. Neither is available in a working session here, so
+no fourth attempt was made. The row stays in ``signoff/pending`` and
+``extra_rules = false`` stays in the top's configuration. The memory of the
+two earlier attempts is not known.

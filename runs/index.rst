@@ -391,6 +391,28 @@ only, without macros or partitions.
      - 0.376
      - 24,087
      - ``signoff_2.rst``
+   * - chan-route-9
+     - 8345788
+     - rebuild of release 1.0 for the hand-off and DRC trials, ``--only timing``: figures equal to chan-route-8
+     - 0.055
+     - 0
+     - 0.045
+     - 0
+     - not run
+     - 0.316
+     - 24,090
+     - ``handoff_1.rst``
+   * - exc-route-9
+     - 8345788
+     - rebuild of release 1.0, ``--only timing``: figures equal to exc-route-8; DRC with the extra rule sets ended by the kernel for want of memory
+     - 0.012
+     - 0
+     - 0.075
+     - 0
+     - not finished
+     - 0.376
+     - 24,087
+     - ``drc_extra_1.rst``
 
 The sizing-exc row gives the first setting, ``FB_TAPS`` = 4, and the
 sizing-exc-flow row the final one, ``FB_TAPS`` = 3. The hold of
