@@ -1,5 +1,5 @@
 .PHONY: signoff signoff-chan-runs signoff-chan-release signoff-exc-build signoff-exc-runs signoff-gate flat-timing handoff handoff-check \
-  power-mbist floorplan-final drc-extra gds-digest
+  power-mbist signoff-mbist floorplan-final drc-extra gds-digest
 
 # FLAT TIMING
 # Both levels at once, from the final netlists and parasitics of the whole sign-off runs. The script's settings
@@ -81,18 +81,22 @@ handoff-check:
 # Every level is built from the checkout to GDS, signed off whole, released and checked by the project's own
 # scripts on the final layouts. It takes hours and stays out of CI. A failed step does not stop the next ones,
 # except that nothing is judged without a finished build. The whole runs sign off the full-load window. The
-# all-macro MBIST window is a run of the power and ir checks alone at each level, and the top's takes the
-# partition's power from the partition's run, which the top accepts from a report on the same GDS and top module
-# whatever checks it ran.
+# partition's all-macro MBIST window is a whole run of its own under the name dorado_chan-mbist, so that its record
+# holds that window's figures, and the top's MBIST window, a run of the power and ir checks, takes the partition's
+# power from its report. The top takes a partition's power only from a run that read the partition's GDS, which a
+# run of the power and ir checks alone does not.
 SIGNOFF_JOBS ?= 7
 # The whole runs write their figures to runs/signoff.csv.
 SIGNOFF_RECORD ?= --record
 SIGNOFF_LOGS = $(SIGNOFF_OUT)/make
 MBIST_ARGS = -D power_run=mbist -D power_mode=mbist -D power_window=mbist
-CHAN_MBIST = signoff run signoff/dorado_chan.toml -j $(SIGNOFF_JOBS) --only power,ir $(MBIST_ARGS) \
-  --out $(SIGNOFF_OUT)/dorado_chan.mbist
+CHAN_MBIST = signoff run signoff/dorado_chan.toml -j $(SIGNOFF_JOBS) $(MBIST_ARGS) -D run_name=dorado_chan-mbist \
+  $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/dorado_chan.mbist
+# A top run that finds no partition power of its own counts the partitions at their Liberty power, says so in a
+# note, and passes. The step fails on that note.
 EXC_MBIST = signoff run signoff/dorado_exc.toml -j $(SIGNOFF_JOBS) --only power,ir $(MBIST_ARGS) \
-  -D chan_report=$(SIGNOFF_OUT)/dorado_chan.mbist/report.json --out $(SIGNOFF_OUT)/dorado_exc.mbist
+  -D chan_report=$(SIGNOFF_OUT)/dorado_chan.mbist/report.json --out $(SIGNOFF_OUT)/dorado_exc.mbist && \
+  ! grep -n "are estimates" $(SIGNOFF_OUT)/dorado_exc.mbist/report.json
 CHAN_RELEASE = signoff run signoff/dorado_chan.toml -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/dorado_chan.release
 EXC_RELEASE = signoff run signoff/dorado_exc.toml -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/dorado_exc.release
 GATE_FINAL = GATE_CHAN_DESIGN=$(CHAN_FINAL)/6_final.odb GATE_EXC_DESIGN=$(EXC_LAYOUT)/6_final.odb
@@ -139,7 +143,7 @@ signoff:
 
 signoff-chan-runs:
 	$(call signoff_step,dorado_chan,PASS,signoff run signoff/dorado_chan.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD))
-	$(call signoff_step,chan_mbist,PARTIAL,$(CHAN_MBIST))
+	$(call signoff_step,chan_mbist,PASS,$(CHAN_MBIST))
 
 signoff-exc-build:
 	$(call signoff_step,build_exc,,$(MAKE) --no-print-directory flow-exc-eco)
@@ -164,6 +168,13 @@ signoff-gate:
 power-mbist:
 	$(CHAN_MBIST)
 	$(EXC_MBIST)
+
+# Both MBIST windows as steps of their own, on levels that are already built and signed off whole.
+signoff-mbist:
+	@mkdir -p $(SIGNOFF_LOGS); touch $(SIGNOFF_LOGS)/summary
+	$(call signoff_step,chan_mbist,PASS,$(CHAN_MBIST))
+	$(call signoff_step,exc_mbist,PARTIAL,$(EXC_MBIST))
+	@cat $(SIGNOFF_LOGS)/summary; ! grep -qvE '^\S+ pass' $(SIGNOFF_LOGS)/summary
 
 # FLOORPLAN, SCAN AND HOLD BUFFERS ON THE FINAL LAYOUTS
 floorplan-final:

@@ -1,7 +1,10 @@
 include = "signoff/dorado_chan.limits.toml"
 design = "designs/dorado_chan.json"
+# The all-macro MBIST window runs whole as dorado_chan-mbist, so that its record rows are its own.
+name = "$run_name"
 
 [vars]
+run_name = "dorado_chan"
 power_run = "workload"
 power_mode = "func"
 power_window = "load"
@@ -82,9 +85,10 @@ reason = "Test mode bypasses u_reset_sync, so rst_n is the tester's reset and is
 
 # POWER
 # Full load is the heavier window (33.5 mW against 30.5 mW in MBIST in chan-route-4), so it is the signed-off one.
-# The all-macro MBIST window is a run of the power and ir checks alone, with -D power_run=mbist -D power_mode=mbist
-# -D power_window=mbist, held to the same share. The top's MBIST window takes the partition's power from its report.
-# The partition is fed at its TopMetal1 supply pins.
+# The all-macro MBIST window is a whole run of its own, with -D power_run=mbist -D power_mode=mbist
+# -D power_window=mbist -D run_name=dorado_chan-mbist, held to the same share. The top's MBIST window takes the
+# partition's power from its report, which must be of a run that read this GDS. The partition is fed at its
+# TopMetal1 supply pins.
 [power]
 workload = "test=$power_run"
 mode = "$power_mode"
