@@ -271,7 +271,7 @@ revision 0.1.3 from the platform, SRAMs from the PDK), one level's netlist
 and SPEF, for the top the partition's hand-off Liberty, and one mode SDC.
 It times setup at slow and hold at fast in every mode. The check fails when
 a file is missing, when an SDC sources a script or names the sign-off
-helpers, when a session ends without a slack, or when a worst slack is more
+procedures, when a session ends without a slack, or when a worst slack is more
 than 5 ps from the whole run's. The PDK also carries a later revision
 (0.1.4) of the standard-cell Liberty, whose pin capacitance ranges differ.
 The views were not timed with it.
@@ -279,14 +279,17 @@ The views were not timed with it.
 Open misses
 -----------
 
-Both levels sign off in all four modes (signoff-4, chan-route-8 and
-exc-route-8), and the views of release 1.0 come from those layouts. Two
-items stay open and are listed in ``signoff/pending``:
+Both levels sign off in all four modes. Release 1.0.1 hands over the
+layouts of release 1.0 unchanged: chan-route-10 and exc-route-10 of
+signoff-5 are chan-route-8 and exc-route-8 again, with equal figures and
+GDS that agree once their write dates are set aside, so the figures that
+this note gives for exc-route-8 hold for both. Two items stay open and are
+listed in ``signoff/pending``:
 
-- The top's DRC ran without the deck's extra rule sets. On an earlier top
-  layout the parts with the latch-up rule LU.c and the rules not split out
-  did not finish in 5 hours 12 minutes, and they have not been run on the
-  final layout.
+- The top's DRC ran without the deck's extra rule sets. Three attempts did
+  not finish. The last, on the released layout, ran out of the machine's
+  48 GB within ten minutes, because each extra part holds 10 to 20 GB on the
+  top.
 - The 7:4 resampler attenuates its interpolation images by 22.4 dB, with
   2.37 dB of passband ripple. The upconverter's filtering must allow for
   this.

@@ -5,10 +5,11 @@ Release 1.0.1
 -------------
 
 Release 1.0.1 hands over the layouts of release 1.0 unchanged, with a
-sign-off that chip integration can repeat and read without help. It is
-built by one ``make signoff`` from a fresh clone at one commit (run
-signoff-5, commit @COMMIT@), tagged ``v1.0.1``. The RTL, the flow and the
-targets are those of 1.0.
+sign-off that chip integration can repeat and read without help. The RTL,
+the flow and the targets are those of 1.0. The figures come from one ``make
+signoff`` from a fresh clone (run signoff-5, commit b2f6dc9) and from both
+MBIST windows run again on its layouts at 521680c (signoff-5b). The tag
+``v1.0.1`` is on the commit that carries these notes.
 
 What changed
 ~~~~~~~~~~~~
@@ -17,9 +18,10 @@ What changed
   passes only when it ends in the verdict it is run for (SIGNOFF PASS for a
   whole or release run, SIGNOFF PARTIAL with nothing open for a run of
   some checks), and the summary lists every step's word.
-- The all-macro MBIST window is a run of the ``power`` and ``ir`` checks at
-  each level. The top takes the partition's power from that run's report,
-  so no whole run fails ``record`` any more.
+- The partition's all-macro MBIST window is a whole run under the name
+  ``dorado_chan-mbist``, whose ``record`` rows hold that window's figures,
+  so no whole run fails ``record``. The top's window takes the partition's
+  power from it, and fails when its report calls the power an estimate.
 - ``signoff run --release`` runs at both levels inside ``make signoff``, on
   the same databases, each in its own folder.
 - The hand-off SDCs are plain SDC, one per level, mode and corner, written
@@ -29,22 +31,55 @@ What changed
   them in plain ``sta`` against the whole runs (integration notes,
   Hand-off views).
 - ``make drc-extra`` runs the top's DRC with the deck's extra rule sets
-  alone. A third attempt is recorded in ``runs/drc_extra_1.rst``.
+  alone, and ``make gds-digest`` hashes each GDS with its write dates set
+  aside.
 
 Sign-off
 ~~~~~~~~
 
-@SIGNOFF@
+Both levels give SIGNOFF PASS in all four modes in their whole runs, the
+partition (chan-route-10) with 29 checks and the top (exc-route-10) with 31,
+``levels`` included, and in their release runs, with 30 and 32. The
+project's own checks pass on the final netlists and layouts: the floorplan
+and scan checks, scan shift through all 21 chains, the four-state reset
+check, flat timing, MBIST through the TAP in 20,874 cycles and the hand-off
+check. The figures equal those of release 1.0, and the GDS of both levels
+agree with a rebuild of 1.0 once their write dates are set aside. The runs
+are recorded in ``runs/signoff_3.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition
+     - top
+   * - setup / hold (ns)
+     - +0.055 / +0.045
+     - +0.012 / +0.075
+   * - full-load power, IR drop
+     - 28.8 mW, 0.27%
+     - 145.0 mW, 0.92%
+   * - MBIST-window power, IR drop (signoff-5b)
+     - 26.35 mW, 0.25%
+     - 126.15 mW, 0.79%
+   * - cells placed and routed
+     - 24,090
+     - 24,087
 
 Open items
 ~~~~~~~~~~
 
+- signoff-5 ran at b2f6dc9, where the partition's MBIST window was a run of
+  the power and ir checks alone. The top's window then passed on its own
+  logic alone, 20.7 mW. The fix and the rerun of both windows are above,
+  but no single ``make signoff`` at one commit has run with the fix.
 - The top's DRC with the deck's extra rule sets has not finished on any
   top layout. On a rebuild of the released layout the four parts that run
   together held 13 to 20 GB each within ten minutes and the 48 GB machine
   ended three of them. The item stays in ``signoff/pending``.
 - The resampler's images, the 12 ps setup margin of the top and the other
-  limitations of release 1.0 below are unchanged.
+  limitations of release 1.0 below are unchanged, except that the hand-off
+  SDCs no longer source the sign-off installation.
 
 Release 1.0
 -----------

@@ -32,7 +32,7 @@ hand-off Liberty, and one SDC. It times setup at slow and hold at fast, and
 the worst slack must be within 5 ps of the whole run's
 ``setup_slack_MODE_CORNER_ns`` or ``hold_slack_MODE_CORNER_ns``. It fails on
 a missing file, on an SDC that sources a script or names the sign-off
-helpers, on a SPEF name that the netlist lacks, and on a session that ends
+procedures, on a SPEF name that the netlist lacks, and on a session that ends
 without one slack. The session also replaces ``source`` with an error
 before ``read_sdc``.
 

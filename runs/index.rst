@@ -413,6 +413,39 @@ only, without macros or partitions.
      - 0.376
      - 24,087
      - ``drc_extra_1.rst``
+   * - chan-route-10
+     - b2f6dc9
+     - make signoff signoff-5: partition rebuilt, whole run **SIGNOFF PASS**, release run SIGNOFF PASS, figures equal to chan-route-8
+     - 0.055
+     - 0
+     - 0.045
+     - 0
+     - 0
+     - 0.316
+     - 24,090
+     - ``signoff_3.rst``
+   * - exc-route-10
+     - b2f6dc9
+     - make signoff signoff-5: top to GDS, whole run **SIGNOFF PASS**, release run SIGNOFF PASS, figures equal to exc-route-8
+     - 0.012
+     - 0
+     - 0.075
+     - 0
+     - 0
+     - 0.376
+     - 24,087
+     - ``signoff_3.rst``
+   * - signoff-5b
+     - 521680c
+     - both MBIST windows again on signoff-5's layouts: partition whole run ``dorado_chan-mbist`` **SIGNOFF PASS** (26.35 mW, 0.25% IR), top power and ir passed with each partition at 26.35 mW (126.15 mW, 0.79% IR)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``signoff_3.rst``
 
 The sizing-exc row gives the first setting, ``FB_TAPS`` = 4, and the
 sizing-exc-flow row the final one, ``FB_TAPS`` = 3. The hold of
@@ -426,6 +459,7 @@ SDCs. WNS is the worst setup slack of all modes at slow, and hold the worst
 of all modes and corners. The top's slack is timed through the partition's Liberty views.
 The figures of chan-route-5, exc-route-4, chan-route-6 and exc-route-5 come from the
 whole sign-off runs (``signoff_1.rst``), and so do those of chan-route-7 and
-exc-route-7, chan-route-8 and exc-route-8 (``signoff_2.rst``). Those of exc-route-6 come from a sign-off
-run of the timing group alone. Those of the trials and of
+exc-route-7, chan-route-8 and exc-route-8 (``signoff_2.rst``), and chan-route-10 and
+exc-route-10 (``signoff_3.rst``). Those of exc-route-6, chan-route-9 and
+exc-route-9 come from sign-off runs of the timing group alone. Those of the trials and of
 chan-route-5a come from the flow's or the ECO's own timing, as marked.

@@ -18,6 +18,25 @@ dorado_chan,setup_slack_ns,0.054852
 dorado_chan,synth_cells,20866
 dorado_chan,timed_endpoints,22186
 dorado_chan,wire_length_um,1.33051e+06
+dorado_chan-mbist,bench_load_from_ns,252389
+dorado_chan-mbist,bench_load_to_ns,452373
+dorado_chan-mbist,bench_mbist_cycles,20875
+dorado_chan-mbist,bench_mbist_from_ns,5973.6
+dorado_chan-mbist,bench_mbist_to_ns,199823
+dorado_chan-mbist,bench_out_msps,48.0036
+dorado_chan-mbist,cell_area_um2,316141
+dorado_chan-mbist,core_area_um2,1.95511e+06
+dorado_chan-mbist,die_area_um2,2.01867e+06
+dorado_chan-mbist,excepted_endpoints,12
+dorado_chan-mbist,exceptions,14
+dorado_chan-mbist,hold_slack_ns,0.045038
+dorado_chan-mbist,max_delays_ns,9.708
+dorado_chan-mbist,period_ns,9.708
+dorado_chan-mbist,power_mw,26.3502
+dorado_chan-mbist,setup_slack_ns,0.054852
+dorado_chan-mbist,synth_cells,20866
+dorado_chan-mbist,timed_endpoints,22186
+dorado_chan-mbist,wire_length_um,1.33051e+06
 dorado_exc,bench_load_from_ns,252389
 dorado_exc,bench_load_to_ns,452373
 dorado_exc,bench_mbist_cycles,20875

@@ -12,7 +12,7 @@ placed four times) and a top (`dorado_exc`).
 
 ![Routed top dorado_exc: the four partitions in a row over the south corridor, the top logic in the centre column](runs/dorado_exc_route.png)
 
-The routed top of run exc-route-8: `u_chan0` to `u_chan3` stand west to
+The routed top of run exc-route-8, whose layout exc-route-10 repeats: `u_chan0` to `u_chan3` stand west to
 east over the south corridor, which carries the clock trunk and the long top
 wiring, and the top's own logic fills the centre column. The routed
 partition of chan-route-6, whose layout chan-route-8 repeats exactly, is in
@@ -21,21 +21,22 @@ exc-route-4 in `runs/dorado_chan_place.png` and `runs/dorado_exc_place.png`.
 
 ## Status
 
-**Release 1.0** (`doc/release_notes.rst`, tag `v1.0`). One `make signoff`
-from a fresh clone, run signoff-4 at commit 4d9fc69 with the pending list of
-a69a54b, gives **SIGNOFF PASS at both levels** in all four modes and at the
-slow, typical and fast corners: the partition `dorado_chan` (run
-chan-route-8) with 28 checks and the top `dorado_exc` (run exc-route-8) with
-30, `levels` included. The project's own checks on the same layouts pass:
-floorplan and scan, scan shift through all 21 chains, the four-state reset
-check, flat timing and MBIST through the TAP (`runs/signoff_2.rst`).
-`signoff run --release` on the same layouts gives SIGNOFF PASS at both
-levels. `make signoff` itself exits 1, because the partition's second power
-run, the all-macro MBIST window, fails `record` (its power is not the
-full-load figure that `runs/signoff.csv` holds) while its 28 other checks
-pass. The top's setup margin is 12 ps at slow. The table's figures come from
-signoff-4 and are in `runs/signoff.csv`. The RTL is frozen at a299ff2 (see
-below).
+**Release 1.0.1** (`doc/release_notes.rst`, tag `v1.0.1`). One `make
+signoff` from a fresh clone with an empty build folder, run signoff-5 at
+commit b2f6dc9, built both levels and gave **SIGNOFF PASS** at both, in all
+four modes and at the slow, typical and fast corners, in their whole runs
+(the partition `dorado_chan`, run chan-route-10, with 29 checks, and the top
+`dorado_exc`, run exc-route-10, with 31, `levels` included) and in their
+release runs (30 and 32). The project's own checks on the same layouts
+pass: floorplan and scan, scan shift through all 21 chains, the four-state
+reset check, flat timing, MBIST through the TAP, and the hand-off check, in
+which plain `sta` on the hand-off views gives the whole runs' worst slacks.
+`make` exited 0, but its top MBIST window passed without the partitions'
+power, and the two MBIST windows were run again at 521680c on the same
+layouts (signoff-5b, below and `runs/signoff_3.rst`). The layouts are those
+of release 1.0, and the top's setup margin is 12 ps at slow. The table's
+figures come from signoff-5 and signoff-5b and are in `runs/signoff.csv`.
+The RTL is frozen at a299ff2 (see below).
 
 | target | limit | measured | where |
 |---|---|---|---|
@@ -50,8 +51,10 @@ below).
 | hold, every mode and corner | not negative | partition +0.045 ns, top +0.075 ns | signoff slack |
 | flat timing across the hierarchy | not negative | setup +0.012 ns (func, mbist) and +1.473 ns (shift, capture) at slow; hold +0.046 ns at fast in every mode | `make flat-timing` |
 | IR drop, full-load window (signed off) | 0.6% partition, 1.0% top | 0.27% partition (28.8 mW), 0.92% top (145.0 mW with the four partitions) | signoff ir |
-| IR drop, MBIST window | the same shares | 0.25% partition (26.4 mW), 0.79% top (126.1 mW) | `make power-mbist`; the partition's run fails only `record`, whose recorded power is the full-load one |
+| IR drop, MBIST window | the same shares | 0.25% partition (26.35 mW), 0.79% top (126.15 mW with the four partitions) | `make signoff-mbist`, signoff-5b at 521680c on signoff-5's layouts |
 | DRC, LVS, antennas, routing | clean | clean at both levels; the top's DRC without the deck's extra rule sets (below) | signoff drc, lvs, antenna, routing |
+| release sign-off | SIGNOFF PASS | partition 30 checks, top 32 | `signoff run --release` in `make signoff` |
+| hand-off SDCs | plain SDC, worst slacks in plain `sta` within 5 ps of the whole runs | 16 of 16 sessions, every difference 0.0 ps | `make handoff-check` |
 | slew, capacitance, fanout | Liberty limits, fanout 8 | met at both levels | signoff electrical |
 | clock slew | 150 ps | partition 45 ps, top 107 ps | signoff clocks |
 | clock latency and port skew | ports within 500 ps (top 3% with macros) | partition 2.24 ns, port skew 0.42 ns; top 6.42 ns, port skew met with the AXI divider listed as an offset | signoff clocks |
@@ -69,16 +72,28 @@ the rebuffer chains that timing repair strings after the tree are removed,
 the transform sums of `u_fb` are clocked one delay cell later, and the ECO's
 extract-and-check rounds size cells until the extraction meets setup.
 
-Open, in `signoff/pending`:
+Open:
 
+- signoff-5 ran `make signoff` at b2f6dc9, where the partition's MBIST
+  window was a run of the `power` and `ir` checks alone. The top's MBIST
+  window took no partition power from it and passed on its own logic alone
+  (20.7 mW), so that step's pass was wrong. 521680c makes the partition's
+  window a whole run again and fails the top's window on an estimated
+  power. Both windows were run again at 521680c on signoff-5's layouts
+  (signoff-5b). One `make signoff` at one commit with this fix, about
+  4.5 hours, has not been run.
 - The top's whole run leaves out the DRC deck's extra rule sets
-  (`extra_rules = false`, as a release run does over 10,000 cells). Run with
-  them and `patience = 2` on an earlier top layout (exc-route-3), the main
-  deck and four of their six parts were clean, and the two parts holding the
-  latch-up rule LU.c and the rules not split out had not finished after
-  5 hours 12 minutes. They have not been run on the final layout.
+  (`extra_rules = false`, as a release run does over 10,000 cells). On the
+  released layout rebuilt, the four extra parts that sign-off starts
+  together held 13 to 20 GB each within ten minutes, and the 48 GB machine
+  ended three of them. Two earlier attempts on older layouts ran out of time
+  (`runs/drc_extra_1.rst`). In `signoff/pending`.
 - The 7:4 resampler's 42-tap prototype passes 0 to 3.81 MHz with 2.37 dB of
-  ripple and attenuates the interpolation images by only 22.4 dB.
+  ripple and attenuates the interpolation images by only 22.4 dB. In
+  `signoff/pending`.
+- Nine mutants survive the bench (five in the partition's run, four in the
+  top's). None can be reached from the ports under the interface document's
+  rules, for the reasons in `runs/mutants_2.rst`, and no test was added.
 
 ## RTL freeze
 
@@ -128,6 +143,7 @@ need ImageMagick.
 | `make floorplan-final` | the floorplan, scan and hold-buffer checks on both final databases |
 | `make flat-timing` | flat timing of both levels from the whole sign-off runs' netlists and parasitics, with the clock report |
 | `make power-mbist` | the all-macro MBIST power and IR window at both levels; the whole runs sign off the full-load window |
+| `make signoff-mbist` | the same two windows as steps with a summary, on levels that are already built and signed off whole |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and an SDC per mode and corner for both levels in `build/handoff`, then `make handoff-check` |
 | `make handoff-check` | times the hand-off set alone in plain `sta`, setup at slow and hold at fast in every mode, against the whole runs' worst slacks |
 | `make drc-extra` | the top's DRC with the deck's extra rule sets, alone, with its own output folder |
