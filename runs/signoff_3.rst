@@ -2,12 +2,13 @@ make signoff for release 1.0.1
 ==============================
 
 signoff-5 is one ``make signoff`` from a fresh clone at b2f6dc9 with an
-empty build folder, started at 14:40 and ended at 18:50, 4 hours 10 minutes. It builds both
-levels, runs the whole and release sign-off of each, the MBIST windows, the
+empty build folder, started at 14:40 and ended at 18:50 (4 hours 10
+minutes, partly beside other runs). It builds both levels, runs the whole and release sign-off of each, the MBIST windows, the
 project's own checks and the hand-off views, and nothing in the clone
 changed while it ran (``runs/signoff.csv``, which the whole runs rewrite,
 came out unchanged). The layouts are those of release 1.0. The partition
-(chan-route-10) gives chan-route-8's figures to the last digit, and the
+(chan-route-10) and the top (exc-route-10) give the figures of
+chan-route-8 and exc-route-8 to the last digit, and the
 GDS of both levels equals a rebuild of release 1.0 once the write dates are
 set aside (``runs/drc_extra_1.rst``).
 
@@ -21,13 +22,13 @@ set aside (``runs/drc_extra_1.rst``).
    * - ``build_chan``
      - pass
      - 14:40 to 16:01
-     - (the flow's last line)
+     - (an empty line)
    * - ``dorado_chan``
      - pass
      - 16:01 to 16:32
      - ``SIGNOFF PASS dorado_chan: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``
    * - ``chan_mbist``
-     - pass (wrongly, see below)
+     - pass
      - 16:32 to 16:36
      - ``SIGNOFF PARTIAL dorado_chan (not signed off): 2 passed; not run: ...``
    * - ``build_exc``
@@ -75,9 +76,9 @@ set aside (``runs/drc_extra_1.rst``).
      - 18:45 to 18:50
      - (the file listing; HANDOFF CHECK PASS: 16 of 16 sessions within 5 ps)
 
-``make`` exited 0. The two MBIST steps passed on their verdicts, but the
-top's window counted no partition power, as the next section shows, so
-that pass was wrong. Flat timing gives the figures of release 1.0::
+``make`` exited 0. The top's MBIST step passed on its verdict, but it
+counted no partition power, as the next section shows, so that pass was
+wrong. Flat timing gives the figures of release 1.0::
 
     SLACK func slow 0.012 0.000 0 0.075 0.000 0
     SLACK func fast 3.698 0.000 0 0.046 0.000 0
