@@ -15,6 +15,10 @@ the run records hold only which parts finished.
 Cause
 -----
 
+The third attempt, below, measured one cause: on the top each extra part
+needs 10 to 20 GB, and sign-off runs four at once. Why the parts run for
+hours is a reading of the deck.
+
 Sign-off cuts the extra deck into six parts, each with its rules and the
 layers that they use (``extra0`` the rules not split out, ``extra1`` LU.a,
 ``extra2`` LU.d, ``extra3`` LU.d1, ``extra4`` LU.c and LU.c1, ``extra5`` the
@@ -24,9 +28,10 @@ shorten nothing once the two long parts run.
 
 LU.c and LU.c1 grow the abutted well and substrate ties inside the active
 area in 0.21 um steps up to 6 um (``ext_enlarge_inside``), and each step
-works on the whole die's ties as one flat region. In SG13G2 the ties run
-along the rails of every row, so they merge into polygons as long as the
-rows. The partition's longest row is 1.54 mm. The top's own rows, in the
+works on the whole die's ties as one flat region. Going by the rules'
+name, the ties abut from cell to cell along the rails, so they would merge
+into polygons as long as the rows. The polygons themselves were not
+measured. The partition's longest row is 1.54 mm. The top's own rows, in the
 south corridor and the north strip, are cut only at the partitions'
 keep-outs, and 38 of them are over 5 mm long, the longest 7.35 mm (row
 lengths read from the final databases of chan-route-9 and exc-route-9).
