@@ -280,8 +280,8 @@ Open misses
 -----------
 
 Both levels sign off in all four modes. Release 1.0.1 hands over the
-layouts of release 1.0 unchanged: chan-route-10 and exc-route-10 of
-signoff-5 are chan-route-8 and exc-route-8 again, with equal figures and
+layouts of release 1.0 unchanged: chan-route-11 and exc-route-11 of
+signoff-6 (``runs/signoff_4.rst``) are chan-route-8 and exc-route-8 again, with equal figures and
 GDS that agree once their write dates are set aside, so the figures that
 this note gives for exc-route-8 hold for both. Two items stay open and are
 listed in ``signoff/pending``:

@@ -7,9 +7,9 @@ Release 1.0.1
 Release 1.0.1 hands over the layouts of release 1.0 unchanged, with a
 sign-off that chip integration can repeat and read without help. The RTL,
 the flow and the targets are those of 1.0. The figures come from one ``make
-signoff`` from a fresh clone (run signoff-5, commit b2f6dc9) and from both
-MBIST windows run again on its layouts at 521680c (signoff-5b). The tag
-``v1.0.1`` is on the commit that carries these notes.
+signoff`` from a fresh clone with an empty build folder (run signoff-6,
+commit 100331e), which exited 0 with every step passing. The tag ``v1.0.1``
+is on the commit that carries these notes.
 
 What changed
 ~~~~~~~~~~~~
@@ -38,14 +38,18 @@ Sign-off
 ~~~~~~~~
 
 Both levels give SIGNOFF PASS in all four modes in their whole runs, the
-partition (chan-route-10) with 29 checks and the top (exc-route-10) with 31,
+partition (chan-route-11) with 29 checks and the top (exc-route-11) with 31,
 ``levels`` included, and in their release runs, with 30 and 32. The
+partition's MBIST window gives SIGNOFF PASS with 29, and the top's window
+counts each partition with that window's power. The
 project's own checks pass on the final netlists and layouts: the floorplan
 and scan checks, scan shift through all 21 chains, the four-state reset
 check, flat timing, MBIST through the TAP in 20,874 cycles and the hand-off
 check. The figures equal those of release 1.0, and the GDS of both levels
-agree with a rebuild of 1.0 once their write dates are set aside. The runs
-are recorded in ``runs/signoff_3.rst``.
+agree with a rebuild of 1.0 once their write dates are set aside. signoff-6
+is recorded in ``runs/signoff_4.rst``, and the earlier runs of this release
+(signoff-5 at b2f6dc9, whose top MBIST step passed without the partitions'
+power, and the rerun of both windows, signoff-5b) in ``runs/signoff_3.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +63,7 @@ are recorded in ``runs/signoff_3.rst``.
    * - full-load power, IR drop
      - 28.8 mW, 0.27%
      - 145.0 mW, 0.92%
-   * - MBIST-window power, IR drop (signoff-5b)
+   * - MBIST-window power, IR drop
      - 26.35 mW, 0.25%
      - 126.15 mW, 0.79%
    * - cells placed and routed
@@ -69,10 +73,6 @@ are recorded in ``runs/signoff_3.rst``.
 Open items
 ~~~~~~~~~~
 
-- signoff-5 ran at b2f6dc9, where the partition's MBIST window was a run of
-  the power and ir checks alone. The top's window then passed on its own
-  logic alone, 20.7 mW. The fix and the rerun of both windows are above,
-  but no single ``make signoff`` at one commit has run with the fix.
 - The top's DRC with the deck's extra rule sets has not finished on any
   top layout. On a rebuild of the released layout the four parts that run
   together held 13 to 20 GB each within ten minutes and the 48 GB machine

@@ -446,6 +446,28 @@ only, without macros or partitions.
      - n/a
      - n/a
      - ``signoff_3.rst``
+   * - chan-route-11
+     - 100331e
+     - make signoff signoff-6: partition rebuilt, whole run **SIGNOFF PASS**, MBIST window ``dorado_chan-mbist`` **SIGNOFF PASS** (26.35 mW, 0.25% IR), release run SIGNOFF PASS, figures and GDS digest equal to chan-route-8
+     - 0.055
+     - 0
+     - 0.045
+     - 0
+     - 0
+     - 0.316
+     - 24,090
+     - ``signoff_4.rst``
+   * - exc-route-11
+     - 100331e
+     - make signoff signoff-6: top to GDS, whole run **SIGNOFF PASS**, MBIST window with each partition at 26.35 mW (126.15 mW, 0.79% IR), release run SIGNOFF PASS, figures and GDS digest equal to exc-route-8
+     - 0.012
+     - 0
+     - 0.075
+     - 0
+     - 0
+     - 0.376
+     - 24,087
+     - ``signoff_4.rst``
 
 The sizing-exc row gives the first setting, ``FB_TAPS`` = 4, and the
 sizing-exc-flow row the final one, ``FB_TAPS`` = 3. The hold of

@@ -12,31 +12,31 @@ placed four times) and a top (`dorado_exc`).
 
 ![Routed top dorado_exc: the four partitions in a row over the south corridor, the top logic in the centre column](runs/dorado_exc_route.png)
 
-The routed top of run exc-route-8, whose layout exc-route-10 repeats: `u_chan0` to `u_chan3` stand west to
+The routed top of run exc-route-8, whose layout exc-route-11 repeats: `u_chan0` to `u_chan3` stand west to
 east over the south corridor, which carries the clock trunk and the long top
 wiring, and the top's own logic fills the centre column. The routed
-partition of chan-route-6, whose layout chan-route-8 repeats exactly, is in
+partition of chan-route-6, whose layout chan-route-8 and chan-route-11 repeat exactly, is in
 `runs/dorado_chan_route.png`, and the placed levels of chan-route-6 and
 exc-route-4 in `runs/dorado_chan_place.png` and `runs/dorado_exc_place.png`.
 
 ## Status
 
 **Release 1.0.1** (`doc/release_notes.rst`, tag `v1.0.1`). One `make
-signoff` from a fresh clone with an empty build folder, run signoff-5 at
-commit b2f6dc9, built both levels and gave **SIGNOFF PASS** at both, in all
+signoff` from a fresh clone with an empty build folder, run signoff-6 at
+commit 100331e, built both levels and gave **SIGNOFF PASS** at both, in all
 four modes and at the slow, typical and fast corners, in their whole runs
-(the partition `dorado_chan`, run chan-route-10, with 29 checks, and the top
-`dorado_exc`, run exc-route-10, with 31, `levels` included) and in their
-release runs (30 and 32). The project's own checks on the same layouts
-pass: floorplan and scan, scan shift through all 21 chains, the four-state
-reset check, flat timing, MBIST through the TAP, and the hand-off check, in
-which plain `sta` on the hand-off views gives the whole runs' worst slacks.
-`make` exited 0, but its top MBIST window passed without the partitions'
-power, and the two MBIST windows were run again at 521680c on the same
-layouts (signoff-5b, below and `runs/signoff_3.rst`). The layouts are those
-of release 1.0, and the top's setup margin is 12 ps at slow. The table's
-figures come from signoff-5 and signoff-5b and are in `runs/signoff.csv`.
-The RTL is frozen at a299ff2 (see below).
+(the partition `dorado_chan`, run chan-route-11, with 29 checks, and the top
+`dorado_exc`, run exc-route-11, with 31, `levels` included), in the
+partition's MBIST window (29) and in their release runs (30 and 32). The
+top's MBIST window counted each partition at that window's 26.35 mW. The
+project's own checks on the same layouts pass: floorplan and scan, scan
+shift through all 21 chains, the four-state reset check, flat timing, MBIST
+through the TAP, and the hand-off check, in which plain `sta` on the
+hand-off views gives the whole runs' worst slacks. `make` exited 0 with
+every step passing (`runs/signoff_4.rst`). The layouts are those of release
+1.0, with equal GDS digests, and the top's setup margin is 12 ps at slow.
+The table's figures come from signoff-6 and are in `runs/signoff.csv`. The
+RTL is frozen at a299ff2 (see below).
 
 | target | limit | measured | where |
 |---|---|---|---|
@@ -51,7 +51,7 @@ The RTL is frozen at a299ff2 (see below).
 | hold, every mode and corner | not negative | partition +0.045 ns, top +0.075 ns | signoff slack |
 | flat timing across the hierarchy | not negative | setup +0.012 ns (func, mbist) and +1.473 ns (shift, capture) at slow; hold +0.046 ns at fast in every mode | `make flat-timing` |
 | IR drop, full-load window (signed off) | 0.6% partition, 1.0% top | 0.27% partition (28.8 mW), 0.92% top (145.0 mW with the four partitions) | signoff ir |
-| IR drop, MBIST window | the same shares | 0.25% partition (26.35 mW), 0.79% top (126.15 mW with the four partitions) | `make signoff-mbist`, signoff-5b at 521680c on signoff-5's layouts |
+| IR drop, MBIST window | the same shares | 0.25% partition (26.35 mW), 0.79% top (126.15 mW with the four partitions) | `make signoff`, MBIST steps |
 | DRC, LVS, antennas, routing | clean | clean at both levels; the top's DRC without the deck's extra rule sets (below) | signoff drc, lvs, antenna, routing |
 | release sign-off | SIGNOFF PASS | partition 30 checks, top 32 | `signoff run --release` in `make signoff` |
 | hand-off SDCs | plain SDC, worst slacks in plain `sta` within 5 ps of the whole runs | 16 of 16 sessions, every difference 0.0 ps | `make handoff-check` |
@@ -74,14 +74,6 @@ extract-and-check rounds size cells until the extraction meets setup.
 
 Open:
 
-- signoff-5 ran `make signoff` at b2f6dc9, where the partition's MBIST
-  window was a run of the `power` and `ir` checks alone. The top's MBIST
-  window took no partition power from it and passed on its own logic alone
-  (20.7 mW), so that step's pass was wrong. 521680c makes the partition's
-  window a whole run again and fails the top's window on an estimated
-  power. Both windows were run again at 521680c on signoff-5's layouts
-  (signoff-5b). One `make signoff` at one commit with this fix, about
-  4.5 hours, has not been run.
 - The top's whole run leaves out the DRC deck's extra rule sets
   (`extra_rules = false`, as a release run does over 10,000 cells). On the
   released layout rebuilt, the four extra parts that sign-off starts
