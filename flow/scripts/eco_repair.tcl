@@ -426,6 +426,61 @@ if {"clock" in $fixes && [$block findInst clk_chan_buf_0] ne "NULL"} {
   }
 }
 
+# AXI CLOCK
+# The tree step sets the AXI branch's delay on estimated wires, and the clock wire estimate (2.49 ohm/um) reads the
+# trunk's wide wires about twenty times too resistive. In exc-route-12t the AXI registers came out 0.9 ns ahead of
+# the core's on the extraction. An early branch gets buffers ahead of the divider's own buffer, and a late one
+# gives up the delay cells that the tree step put there.
+proc axi_lag {} {
+  set sum 0.0
+  set pins [get_pins -of_objects [all_registers -clock clk_axi] -filter "is_clock==1"]
+  foreach pin $pins {
+    set sum [expr {$sum + [mid_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins] - [mean_clock_arrival clk_core]}]
+}
+if {"clock" in $fixes && [$block findInst clk_axi_source_buf] ne "NULL"} {
+  set axi_buffer [$block findInst clk_axi_source_buf]
+  set buffer_master [$db findMaster sg13g2_buf_2]
+  set first_lag [axi_lag]
+  set lag $first_lag
+  set axi_added 0
+  while {$lag > 0.05} {
+    set input [$axi_buffer findITerm A]
+    set cell [driver_of [$input getNet]]
+    if {$cell eq "" || ![string match clk_axi_*delay_* [$cell getName]]} {
+      break
+    }
+    set upstream [[$cell findITerm A] getNet]
+    set old_net [$input getNet]
+    $input disconnect
+    $input connect $upstream
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $old_net
+    touch $upstream
+    set lag [axi_lag]
+  }
+  while {$lag < -0.05 && $axi_added < 30} {
+    set input [$axi_buffer findITerm A]
+    set source_net [$input getNet]
+    set delay_net [odb::dbNet_create $block clk_axi_eco_$axi_added]
+    $delay_net setSigType CLOCK
+    lassign [$axi_buffer getLocation] x y
+    set cell [odb::dbInst_create $block $buffer_master clk_axi_eco_delay_$axi_added]
+    $cell setLocation [expr {$x - [ord::microns_to_dbu 6.0]}] $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $source_net
+    [$cell findITerm X] connect $delay_net
+    $input disconnect
+    $input connect $delay_net
+    touch $source_net
+    incr axi_added
+    set lag [axi_lag]
+  }
+  utl::info FLW 214 [format "AXI registers %.3f ns against the top's mean, now %.3f ns, %d buffers added." \
+    $first_lag $lag $axi_added]
+}
+
 # STRONGER DRIVERS
 # A driver is swapped for the next size of its kind. One that has no stronger size gets a sg13g2_buf_8 beside it
 # that takes over all its loads, so that the long wire hangs on the buffer.
@@ -647,6 +702,20 @@ foreach kind {max min} {
 }
 
 # ROUTE
+# The trunk's nets carry a wide rule. In the fast session of exc-route-12t the router repaired their old wires in
+# place and left five of them open (DRT-0206), so in each session their wires are taken up and routed again whole
+# from the guides, as in the route stage.
+if {[info exists ::env(ECO_REROUTE_RULE)] && $::env(ECO_REROUTE_RULE) ne ""} {
+  set rerouted 0
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq $::env(ECO_REROUTE_RULE)} {
+      touch $net
+      incr rerouted
+    }
+  }
+  utl::info FLW 215 "ECO at $corner: $rerouted nets of the rule $::env(ECO_REROUTE_RULE) routed again whole."
+}
 dict for {name unused} $touched {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
