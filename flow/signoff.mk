@@ -1,5 +1,5 @@
 .PHONY: signoff signoff-chan-runs signoff-chan-release signoff-exc-build signoff-exc-runs signoff-gate flat-timing handoff handoff-check \
-  power-mbist signoff-mbist floorplan-final drc-extra gds-digest clock-power
+  power-mbist signoff-mbist floorplan-final drc-extra gds-digest clock-power clock-pictures
 
 # FLAT TIMING
 # Both levels at once, from the final netlists and parasitics of the whole sign-off runs. The script's settings
@@ -12,6 +12,24 @@ flat-timing:
 # The clock network's share of each level's signed-off full-load window.
 clock-power:
 	$(foreach level,dorado_chan dorado_exc,POWER_DIR=$(SIGNOFF_OUT)/$(level) openroad -no_init -exit flow/scripts/clock_power.tcl &&) true
+
+# CLOCK TREE PICTURES
+# Each level's clock_core tree at slow in the functional mode, from the whole sign-off run's database and
+# extraction: the tree viewer's drawing and the layout with the clock nets alone, cut to 32 colours.
+CLOCK_PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -gui -threads 1 flow/scripts/clock_picture.tcl
+PICTURE_LIBS_dorado_chan = $(CHECK_LIBS)
+PICTURE_LIBS_dorado_exc = $(EXC_SLOW_LIBS)
+PICTURE_WIDTH_dorado_chan = 1400
+PICTURE_WIDTH_dorado_exc = 2400
+
+clock-pictures:
+	$(foreach level,dorado_chan dorado_exc,PICTURE_LIBS="$(PICTURE_LIBS_$(level))" \
+	  PICTURE_ODB=$(SIGNOFF_OUT)/$(level)/layout/final.odb PICTURE_SPEF=$(SIGNOFF_OUT)/$(level)/parasitics/slow_1p08V_125C.spef \
+	  PICTURE_SDC=constraints/$(level)/func.sdc PICTURE_WIDTH=$(PICTURE_WIDTH_$(level)) \
+	  PICTURE_TREE_PNG=$(FLOW_WORK)/$(level)_clock_tree.png PICTURE_LAYOUT_PNG=$(FLOW_WORK)/$(level)_clock_layout.png \
+	  $(CLOCK_PICTURE) > $(FLOW_WORK)/$(level)_clock_picture.log 2>&1 && \
+	  convert $(FLOW_WORK)/$(level)_clock_tree.png -colors 32 PNG8:runs/$(level)_clock_tree.png && \
+	  convert $(FLOW_WORK)/$(level)_clock_layout.png -colors 32 PNG8:runs/$(level)_clock_layout.png &&) true
 
 # HAND-OFF VIEWS
 # Each level's folder gets its GDS, abstract, Liberty and parasitics per corner, final netlist and an SDC for each

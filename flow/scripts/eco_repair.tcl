@@ -430,7 +430,10 @@ if {"clock" in $fixes && [$block findInst clk_chan_buf_0] ne "NULL"} {
 # The tree step sets the AXI branch's delay on estimated wires, and the clock wire estimate (2.49 ohm/um) reads the
 # trunk's wide wires about twenty times too resistive. In exc-route-12t the AXI registers came out 0.9 ns ahead of
 # the core's on the extraction. An early branch gets buffers ahead of the divider's own buffer, and a late one
-# gives up the delay cells that the tree step put there.
+# gives up the delay cells that the tree step put there. OpenSTA keeps a generated clock's latency from before an
+# edit (30 buffers moved the AXI registers by 0.001 ns in a trial, and the divider's clock pin by 0.09 ns a
+# buffer), so the lag is measured once and then follows the divider's clock pin, and every delay is computed again
+# at the end.
 proc axi_lag {} {
   set sum 0.0
   set pins [get_pins -of_objects [all_registers -clock clk_axi] -filter "is_clock==1"]
@@ -441,8 +444,13 @@ proc axi_lag {} {
 }
 if {"clock" in $fixes && [$block findInst clk_axi_source_buf] ne "NULL"} {
   set axi_buffer [$block findInst clk_axi_source_buf]
+  set divider_clock [get_pins u_clocks/clk_half*/CLK]
+  if {[llength $divider_clock] != 1} {
+    utl::error FLW 216 "No single clock divider flop under u_clocks."
+  }
   set buffer_master [$db findMaster sg13g2_buf_2]
   set first_lag [axi_lag]
+  set first_divider [mid_arrival $divider_clock]
   set lag $first_lag
   set axi_added 0
   while {$lag > 0.05} {
@@ -458,9 +466,9 @@ if {"clock" in $fixes && [$block findInst clk_axi_source_buf] ne "NULL"} {
     odb::dbInst_destroy $cell
     odb::dbNet_destroy $old_net
     touch $upstream
-    set lag [axi_lag]
+    set lag [expr {$first_lag + [mid_arrival $divider_clock] - $first_divider}]
   }
-  while {$lag < -0.05 && $axi_added < 30} {
+  while {$lag < -0.05 && $axi_added < 40} {
     set input [$axi_buffer findITerm A]
     set source_net [$input getNet]
     set delay_net [odb::dbNet_create $block clk_axi_eco_$axi_added]
@@ -475,10 +483,13 @@ if {"clock" in $fixes && [$block findInst clk_axi_source_buf] ne "NULL"} {
     $input connect $delay_net
     touch $source_net
     incr axi_added
-    set lag [axi_lag]
+    set lag [expr {$first_lag + [mid_arrival $divider_clock] - $first_divider}]
   }
-  utl::info FLW 214 [format "AXI registers %.3f ns against the top's mean, now %.3f ns, %d buffers added." \
-    $first_lag $lag $axi_added]
+  # Every delay is computed again, so that the repairs below see the AXI clock where it now is. In the trial this
+  # read -0.024 ns where the divider's pin predicted -0.022 ns.
+  sta::delays_invalid
+  utl::info FLW 214 [format "AXI registers %.3f ns against the top's mean, now %.3f ns (%.3f ns by the divider's clock pin), %d buffers added." \
+    $first_lag [axi_lag] $lag $axi_added]
 }
 
 # STRONGER DRIVERS
