@@ -449,6 +449,7 @@ if {"clock" in $fixes && [$block findInst clk_axi_source_buf] ne "NULL"} {
     utl::error FLW 216 "No single clock divider flop under u_clocks."
   }
   set buffer_master [$db findMaster sg13g2_buf_2]
+  sta::delays_invalid
   set first_lag [axi_lag]
   set first_divider [mid_arrival $divider_clock]
   set lag $first_lag
