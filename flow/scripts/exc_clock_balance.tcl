@@ -328,8 +328,11 @@ foreach buffer $clone_buffers {
 
 # AXI CLOCK
 # The lag is taken between the registers' own clock pins. The mean arrival of the port budgets gave 0.028 ns on
-# exc-route-11, whose AXI registers trailed the core's by 1.57 ns on the same database.
+# exc-route-11, whose AXI registers trailed the core's by 1.57 ns on the same database. OpenSTA keeps a generated
+# clock's latency from before an edit, so the delays are recomputed in full first: without that, five buffers
+# ahead of the divider left the lag at 0.135 ns in the tree step of a make signoff at 29c8a6b, which stopped there.
 proc axi_lag {} {
+  sta::delays_invalid
   set axi [get_pins -of_objects [all_registers -clock clk_axi] -filter "is_clock==1"]
   set core {}
   foreach pin [get_pins -of_objects [all_registers -clock clk_core] -filter "is_clock==1"] {
