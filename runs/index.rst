@@ -501,6 +501,17 @@ only, without macros or partitions.
      - not read
      - not read
      - ``clock_trees_2.rst``
+   * - so9
+     - 29c8a6b
+     - make signoff: partition built and SIGNOFF PASS whole; top stopped in its tree step (FLW-0166, AXI lag read stale)
+     - 0.345 (partition)
+     - 0
+     - 0.035 (partition)
+     - 0
+     - 0
+     - 0.311 (partition)
+     - not read
+     - ``clock_trees_3.rst``
 
 The sizing-exc row gives the first setting, ``FB_TAPS`` = 4, and the
 sizing-exc-flow row the final one, ``FB_TAPS`` = 3. The hold of

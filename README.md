@@ -116,9 +116,15 @@ routing on a net of the trunk run to the AXI clone, and its AXI registers
 came out 0.9 ns ahead of the core's, because the tree step balances them on
 the wire estimate and the ECO does not balance them again.
 
-No `make signoff` has yet run at one commit with the new trees, so the table
-above still gives release 1.0.1, and none of the release 1.1 targets is
-judged yet.
+Two runs of `make signoff` at 29c8a6b (so8 and so9, `runs/clock_trees_3.rst`)
+built the partition with the new trees and signed it off whole (so9: setup
++0.345 ns, hold +0.035 ns, 26.44 mW), and both stopped in the top's tree
+step: its AXI balance read the clock lag from a stale generated-clock
+latency, and stopped with FLW-0166 when the buffers ahead of the divider
+seemed to move nothing. Commit 2986c58 recomputes the delays before each of
+those measures; it has not yet been run. So no top sign-off, flat timing or
+release 1.1 target is judged yet, and the table above still gives release
+1.0.1.
 
 ## RTL freeze
 
