@@ -218,12 +218,17 @@ proc registers_and_reach {latency} {
 # A gap is filled with delay cells first and buffers after. Each round measures the cell's delay on the branch,
 # and up to four more that fit in the rest of the gap then go in at once. The first buffer behind a delay cell
 # also speeds the delay cell up, so a round's measure can be low. A delay cell is tried only where the gap is
-# over 1 ns, because it alone gives about 0.7 ns at the slow corner.
+# over 1 ns, because it alone gives about 0.7 ns at the slow corner. The first cell ahead of a buffer at the end of
+# a long wire can make it earlier, since the buffer then sees a sharp edge: on the AXI divider's buffer, fed from
+# the trunk's east arm, one sg13g2_buf_2 took its clock pin from 1.922 to 1.751 ns in a trial of the tree step of
+# make signoff at 2986c58. So a round that does not move the arrival is followed by one more cell, and two in a row
+# stop the step.
 proc fill_gap {buffer_name prefix gap_script} {
   upvar added added block block
   foreach {master floor} [list $::coarse_master 1.0 $::fine_master 0.0] {
     set gap [uplevel 1 $gap_script]
     set step 0.0
+    set stalled 0
     while {$gap > $::tolerance && $added < 300} {
       if {$step == 0.0} {
         if {$gap < $floor} {
@@ -245,7 +250,13 @@ proc fill_gap {buffer_name prefix gap_script} {
       set step [expr {($before - $gap) / $count}]
       utl::info FLW 171 [format "%s: %d x %s, gap %.3f to %.3f ns." $buffer_name $count [$master getName] $before $gap]
       if {$step <= 0.0} {
-        utl::error FLW 166 "Delay cells on $buffer_name do not move its arrival."
+        if {$stalled} {
+          utl::error FLW 166 "Delay cells on $buffer_name do not move its arrival."
+        }
+        set stalled 1
+        set step 0.0
+      } else {
+        set stalled 0
       }
     }
   }
