@@ -51,7 +51,7 @@ flow-chan-gds: flow-chan-route
 # session routes its own edits.
 ECO_SETTINGS = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 ECO_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules \
   ECO_CLOCK=clk_core ECO_HOLD_MARGIN=0.05 FASTROUTE_TCL=flow/scripts/fastroute.tcl MIN_ROUTING_LAYER=Metal2 \
-  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ECO_DESIGN_MARGIN=30 ECO_CHECK_SETUP_MARGIN=0.25 ECO_SETUP_TARGET=0.15 ECO_SRAM_LEAD=$(ECO_SRAM_LEAD_$(3)) ECO_REROUTE_RULE=$(ECO_REROUTE_RULE_$(3)) CHAN_LATENCY_FILE=$(CHAN_FINAL)/dorado_chan_slow_latency.txt
+  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ECO_DESIGN_MARGIN=30 ECO_CHECK_SETUP_MARGIN=0.25 ECO_SETUP_TARGET=0.15 ECO_SRAM_LEAD=$(ECO_SRAM_LEAD_$(3)) ECO_REROUTE_RULE=$(ECO_REROUTE_RULE_$(3)) ECO_REPEATER_SPACING=$(ECO_REPEATER_SPACING_$(3)) CHAN_LATENCY_FILE=$(CHAN_FINAL)/dorado_chan_slow_latency.txt
 ECO_REPAIR = openroad -no_init -threads $(BACKEND_THREADS) -exit flow/scripts/eco_repair.tcl
 
 # The partition's SRAMs lead its registers by the tree step's SRAM_CLOCK_LEAD.
@@ -59,6 +59,10 @@ ECO_SRAM_LEAD_dorado_chan = 0.15
 
 # The top's trunk nets, which carry the wide rule of TRUNK_RULE, are routed again whole in each ECO session.
 ECO_REROUTE_RULE_dorado_exc = clk_trunk
+
+# A top net over the limits whose loads lie together far from its driver gets a repeater every 400 um, which keeps
+# each piece under 0.3 pF at slow on the corridor's wiring. The partition's nets are left to repair_design.
+ECO_REPEATER_SPACING_dorado_exc = 400
 
 # After the repairs the database is extracted and checked again at slow, and any pin over the slew or capacitance
 # limits is repaired and routed once more, for at most three rounds. At the top a round also repairs setup, and

@@ -537,7 +537,89 @@ proc buffer_after {driver} {
 }
 
 # Swaps or buffers a driver. Returns 1 if the driver was changed.
+# LONG WIRES
+# The Liberty capacitance limit is the same 0.3 pF for every size, so no driver size repairs a net whose wire alone
+# is over it. repair_design splits such a net by its own wire estimate, and the pieces come out longer than they
+# read: at the top in the ECO of make signoff at 99412fa the configuration nets from the centre column to u_chan0's
+# west pins, 1.8 mm long, were split once per round, and after three rounds sg13g2_buf_1 repeaters drove 1.0 mm
+# each, 455 fF extracted at slow, where sign-off failed them. Where ECO_REPEATER_SPACING is set, a driver whose
+# loads lie together more than that far away gets a row of sg13g2_buf_8 repeaters on the line to them, one per
+# spacing, and the loads keep their net. The macro input slew repair strengthens drivers through the same step, so
+# at the top the long nets to the partitions' input pins get repeaters too: in a trial on the routed top of that
+# run, 33 drivers got 3 to 9 repeaters over 1.5 to 3.6 mm, and the first check round found no pin over the limits.
+proc repeat_wire {driver} {
+  global block db
+  set spacing [expr {[info exists ::env(ECO_REPEATER_SPACING)] && $::env(ECO_REPEATER_SPACING) ne "" ? \
+    $::env(ECO_REPEATER_SPACING) : 0}]
+  if {$spacing <= 0} {
+    return 0
+  }
+  set output ""
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set output $iterm
+    }
+  }
+  if {$output eq "" || [llength [[$output getNet] getBTerms]] > 0} {
+    return 0
+  }
+  set net [$output getNet]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $output} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] == 0} {
+    return 0
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set cluster [ord::microns_to_dbu 100.0]
+  if {[lindex $xs end] - [lindex $xs 0] > $cluster || [lindex $ys end] - [lindex $ys 0] > $cluster} {
+    return 0
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set load_x [lindex $xs [expr {[llength $xs] / 2}]]
+  set load_y [lindex $ys [expr {[llength $ys] / 2}]]
+  set distance [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+  set count [expr {int(ceil($distance / double([ord::microns_to_dbu $spacing]))) - 1}]
+  if {$count < 1} {
+    return 0
+  }
+  set upstream $output
+  $output disconnect
+  for {set index 1} {$index <= $count} {incr index} {
+    set name eco_repeater_[llength [$block getInsts]]
+    set piece [odb::dbNet_create $block ${name}_in]
+    $upstream connect $piece
+    touch $piece
+    set repeater [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] $name]
+    set fraction [expr {double($index) / ($count + 1)}]
+    $repeater setLocation [expr {int($driver_x + $fraction * ($load_x - $driver_x))}] \
+      [expr {int($driver_y + $fraction * ($load_y - $driver_y))}]
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $piece
+    set upstream [$repeater findITerm X]
+  }
+  $upstream connect $net
+  touch $net
+  utl::info FLW 217 [format "%s: %d repeaters over %.0f um to %d loads." [$driver getName] $count \
+    [ord::dbu_to_microns $distance] [llength $xs]]
+  return 1
+}
+
 proc strengthen {driver} {
+  if {[repeat_wire $driver]} {
+    return 1
+  }
   set master [stronger_master [$driver getMaster]]
   if {$master ne "NULL"} {
     $driver swapMaster $master
