@@ -99,12 +99,22 @@ foreach entry $cloned {
       lappend others [list $x $y $iterm]
     }
   }
+  # A leaf takes at most 8 registers, from west to east, and none more than 150 um from the group's first: in so11
+  # a leaf of three AXI registers spanned 640 um and reached 147 ps of clock slew at typical, 158 ps once the
+  # ECO's repeaters ran beside it.
   set groups {}
-  set registers [lsort -integer -index 0 $registers]
-  set count [expr {int(ceil([llength $registers] / 8.0))}]
-  for {set group 0} {$group < $count} {incr group} {
-    set size [expr {int(ceil([llength $registers] / double($count)))}]
-    lappend groups [lrange $registers [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+  set current {}
+  set leaf_reach [ord::microns_to_dbu 150.0]
+  foreach register [lsort -integer -index 0 $registers] {
+    if {[llength $current] > 0 && ([llength $current] >= 8 || \
+        [lindex $register 0] - [lindex $current 0 0] > $leaf_reach || abs([lindex $register 1] - [lindex $current 0 1]) > $leaf_reach)} {
+      lappend groups $current
+      set current {}
+    }
+    lappend current $register
+  }
+  if {[llength $current] > 0} {
+    lappend groups $current
   }
   foreach other $others {
     lappend groups [list $other]
