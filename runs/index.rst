@@ -512,6 +512,50 @@ only, without macros or partitions.
      - 0.311 (partition)
      - not read
      - ``clock_trees_3.rst``
+   * - so10
+     - 6e1e1cf
+     - make signoff: partition built and SIGNOFF PASS whole; top stopped in its tree step (FLW-0166, the first buffer ahead of the AXI divider's buffer made it earlier)
+     - 0.345 (partition)
+     - 0
+     - 0.035 (partition)
+     - 0
+     - 0
+     - 0.311 (partition)
+     - not read
+     - ``clock_trees_4.rst``
+   * - so11
+     - 99412fa
+     - make signoff: every step passes but the top's whole and release runs, which fail ``electrical`` on two nets to ``u_chan0``; flat timing meets every release 1.1 target
+     - 0.345 partition, 0.260 top
+     - 0
+     - 0.035 partition, 0.048 top
+     - 0
+     - 0
+     - 0.311 partition, 0.357 top
+     - 23,705 partition, 22,888 top
+     - ``clock_trees_4.rst``
+   * - exc-route-13t
+     - 99412fa+, ECO a163ef3
+     - trial of the top from so10's placement: tree step, routing and ECO with the long-wire repeaters; top's whole sign-off run: ``electrical`` passes, ``clocks`` fails on one AXI register's clock slew (158 ps)
+     - 0.260
+     - 0
+     - not read
+     - 0
+     - 0
+     - not read
+     - not read
+     - ``clock_trees_4.rst``
+   * - exc-route-13u
+     - 9feb588+
+     - the same from the tree step with leaves by distance; sign-off of electrical, clocks, slack, power and IR: ``clocks`` fails on the clone branch's AXI port skew (0.664 ns, at most 0.582)
+     - 0.193
+     - 0
+     - 0.057
+     - 0
+     - 0
+     - not read
+     - not read
+     - ``clock_trees_4.rst``
 
 The sizing-exc row gives the first setting, ``FB_TAPS`` = 4, and the
 sizing-exc-flow row the final one, ``FB_TAPS`` = 3. The hold of
@@ -530,3 +574,4 @@ exc-route-10 (``signoff_3.rst``). Those of exc-route-6, chan-route-9 and
 exc-route-9 come from sign-off runs of the timing group alone. Those of the trials and of
 chan-route-5a come from the flow's or the ECO's own timing, as marked.
 Those of chan-route-12 come from a whole sign-off run that was not recorded, and those of exc-route-12t from our own session on its routed database with the ECO's extraction.
+Those of so9 to so11 come from the whole sign-off runs of ``make signoff``, whose figures were not committed to ``signoff.csv`` since no run is a release; their cell counts leave out fill, decap, tap and antenna diode cells.

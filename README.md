@@ -119,12 +119,41 @@ the wire estimate and the ECO does not balance them again.
 Two runs of `make signoff` at 29c8a6b (so8 and so9, `runs/clock_trees_3.rst`)
 built the partition with the new trees and signed it off whole (so9: setup
 +0.345 ns, hold +0.035 ns, 26.44 mW), and both stopped in the top's tree
-step: its AXI balance read the clock lag from a stale generated-clock
-latency, and stopped with FLW-0166 when the buffers ahead of the divider
-seemed to move nothing. Commit 2986c58 recomputes the delays before each of
-those measures; it has not yet been run. So no top sign-off, flat timing or
-release 1.1 target is judged yet, and the table above still gives release
-1.0.1.
+step on the AXI clock's balance. so10 at 6e1e1cf stopped there again, on a
+buffer that made the divider's clock earlier; 99412fa lets the step go on
+past one such round (`runs/clock_trees_4.rst`).
+
+so11, `make signoff` from a fresh clone at 99412fa, is the first run to
+build and sign off the top with the new trees. Every step passes but the
+top's whole and release runs, which fail `electrical` on two configuration
+nets to `u_chan0` (455 fF on a 1.0 mm piece, at most 300 fF), so `make`
+exited 2. Its flat clock report meets every release 1.1 target:
+
+| target at slow (`make flat-timing`, so11) | bound | release 1.0.1 | so11 |
+|---|---|---|---|
+| each partition's register spread | 0.40 ns | 0.77 ns | 0.368 ns |
+| the top's register spread, useful-skew cells included | 1.00 ns | 2.34 ns | 0.869 ns |
+| latest register of the die | 5.00 ns | 6.70 ns | 3.901 ns |
+| die register spread | 1.20 ns | 2.72 ns | 0.911 ns |
+| four partition clock pins | within 0.15 ns | 0.19 ns | 0.139 ns |
+| setup, func and mbist: partition / top / flat | +0.150 ns | +0.055 / +0.012 / +0.012 ns | +0.345 / +0.260 / +0.260 ns |
+| hold, worst: partition / top / flat | 0 | +0.045 / +0.075 / +0.046 ns | +0.035 / +0.048 / +0.036 ns |
+| full-load power: partition / top with partitions | 28.79 / 144.96 mW | 28.79 / 144.96 mW | 26.44 / 132.07 mW |
+| clock network power: partition / top's own | reported | 7.04 / 10.50 mW | 4.69 / 8.24 mW |
+
+The partition's Liberty view now gives a mean insertion delay of 1.425 ns at
+slow, against 2.24 ns. Hold-buffer counts, routed cells and the rebuffer
+cells of `u_fb` before and after are in the record. The top's electrical
+miss is repaired by repeaters in the top's ECO (a163ef3); a trial of it,
+exc-route-13t, passed `electrical` and then failed the 150 ps clock slew
+limit at one AXI register, 158 ps on a leaf spanning 640 um. 9feb588 builds
+the clone branch's leaves by distance; its trial, exc-route-13u, has 89.6 ps
+of worst clock slew and setup +0.193 ns, and fails the AXI port skew by
+0.08 ns (0.664 ns, at most 0.582) on the three registers of that branch,
+which no step yet balances on the extraction. The clock-tree pictures in
+`runs/dorado_chan_clock_tree.png`, `runs/dorado_exc_clock_tree.png` and the
+`_clock_layout` pictures beside them are so11's. No release 1.1 is signed
+off, and the table above still gives release 1.0.1.
 
 ## RTL freeze
 
