@@ -493,6 +493,68 @@ if {"clock" in $fixes && [$block findInst clk_axi_source_buf] ne "NULL"} {
     $first_lag [axi_lag] $lag $axi_added]
 }
 
+# CLONE LEAVES
+# The AXI registers near the west edge hang on the leaves of a clone branch, which the tree step balances as a
+# whole on estimated wires. On the extraction of exc-route-13u the three registers of that branch came 0.66 ns
+# ahead of the AXI registers' mean, over the port skew limit of 0.58 ns. Each leaf whose registers lead that mean
+# gets buffers ahead of it until they are within 0.05 ns.
+if {"clock" in $fixes} {
+  set buffer_master [$db findMaster sg13g2_buf_2]
+  set axi_names {}
+  set axi_sum 0.0
+  set axi_pins [get_pins -of_objects [all_registers -clock clk_axi] -filter "is_clock==1"]
+  foreach pin $axi_pins {
+    dict set axi_names [get_full_name $pin] 1
+    set axi_sum [expr {$axi_sum + [mid_arrival $pin]}]
+  }
+  set axi_mean [expr {[llength $axi_pins] ? $axi_sum / [llength $axi_pins] : 0.0}]
+  foreach leaf [$block getInsts] {
+    if {![string match clk_clone_leaf_* [$leaf getName]] || [[$leaf findITerm X] getNet] eq "NULL"} {
+      continue
+    }
+    set pins {}
+    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      set pin [sta::find_pin "[[$iterm getInst] getName]/CLK"]
+      if {$pin ne "NULL" && $pin ne "" && [dict exists $axi_names [get_full_name $pin]]} {
+        lappend pins $pin
+      }
+    }
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set leaf_added 0
+    set first_gap [expr {$axi_mean - [tcl::mathop::+ {*}[lmap pin $pins {mid_arrival $pin}]] / [llength $pins]}]
+    set gap $first_gap
+    while {$gap > 0.05 && $leaf_added < 20} {
+      set input [$leaf findITerm A]
+      set source_net [$input getNet]
+      set delay_net [odb::dbNet_create $block [$leaf getName]_eco_$leaf_added]
+      $delay_net setSigType CLOCK
+      lassign [$leaf getLocation] x y
+      set cell [odb::dbInst_create $block $buffer_master [$leaf getName]_eco_delay_$leaf_added]
+      $cell setLocation [expr {$x - [ord::microns_to_dbu 6.0]}] $y
+      $cell setPlacementStatus PLACED
+      [$cell findITerm A] connect $source_net
+      [$cell findITerm X] connect $delay_net
+      $input disconnect
+      $input connect $delay_net
+      touch $source_net
+      touch $delay_net
+      incr leaf_added
+      set before $gap
+      set gap [expr {$axi_mean - [tcl::mathop::+ {*}[lmap pin $pins {mid_arrival $pin}]] / [llength $pins]}]
+      if {$gap >= $before} {
+        break
+      }
+    }
+    utl::info FLW 218 [format "%s: %d AXI registers %.3f ns ahead of the AXI mean, now %.3f ns, %d buffers added." \
+      [$leaf getName] [llength $pins] $first_gap $gap $leaf_added]
+  }
+}
+
 # STRONGER DRIVERS
 # A driver is swapped for the next size of its kind. One that has no stronger size gets a sg13g2_buf_8 beside it
 # that takes over all its loads, so that the long wire hangs on the buffer.
