@@ -2,8 +2,8 @@ make signoff with the new trees at both levels
 ==============================================
 
 Two more runs of ``make signoff`` from a fresh clone, so10 at 6e1e1cf and
-so11 at 99412fa, and two trials of the top alone, exc-route-13t and
-exc-route-13u. so11 is the
+so11 at 99412fa, and three trials of the top alone, exc-route-13t, 13u and
+13v. so11 is the
 first run in which the top's tree step, routing and ECO finish with the new
 trunk on the new partition views, and every step of ``make signoff`` passes
 but the top's whole and release runs, which fail one check, ``electrical``.
@@ -302,11 +302,34 @@ branch as a whole against the rest of its tree on the wire estimate
 (FLW-0199), and the ECO balances the AXI registers only in their mean
 (FLW-0214), so no step holds this branch on the extraction.
 
+exc-route-13v: clone leaves balanced in the ECO
+-----------------------------------------------
+
+Commit 3d69882 gives the ECO a step that puts buffers ahead of each clone
+leaf whose AXI registers lead the AXI registers' mean on the extraction.
+On exc-route-13u's routed top, the ECO with it logged::
+
+    [INFO FLW-0214] AXI registers 0.096 ns against the top's mean, now -0.004 ns (-0.004 ns by the divider's clock pin), 0 buffers added.
+    [INFO FLW-0218] clk_clone_leaf_22182: 2 AXI registers 0.667 ns ahead of the AXI mean, now 0.033 ns, 7 buffers added.
+    [INFO FLW-0218] clk_clone_leaf_22183: 1 AXI registers 0.680 ns ahead of the AXI mean, now 0.043 ns, 7 buffers added.
+    [INFO FLW-0198] ECO check at slow: 2 pins over the slew or capacitance limits place14613/A wire17948/X, worst setup slack 0.015 ns.
+    [INFO FLW-0196] ECO check at slow: no pin over the slew or capacitance limits, worst setup slack 0.187 ns.
+
+and ``signoff run --only electrical,clocks,slack`` on it::
+
+    PASS  electrical   37 of 37 items passed
+    PASS  slack        84 of 84 items passed
+    PASS  clocks       38 of 38 items passed
+
+with setup +0.187 ns at slow in func and mbist, hold +0.064 ns at fast, the
+AXI port skew 0.154 ns (at most 0.582) and the worst clock slew 89.8 ps. The
+first check round read setup +0.015 ns and repaired it to +0.187 ns. Only
+these three checks were run: the whole sign-off, flat timing and the other
+steps of ``make signoff`` have not been run on this top.
+
 What follows
 ------------
 
-- The clone branch's leaves are balanced against the AXI registers' mean on
-  the extraction in the ECO, as the partitions' branches and the AXI mean
-  already are, and the top is run again from its tree step.
-- Then one ``make signoff`` from a fresh clone. so12, started at a163ef3,
-  was stopped once exc-route-13t showed the clock slew miss.
+One ``make signoff`` from a fresh clone at the commit that carries this
+record, to judge every check and target at once. so12, started at a163ef3,
+was stopped once exc-route-13t showed the clock slew miss.

@@ -556,6 +556,17 @@ only, without macros or partitions.
      - not read
      - not read
      - ``clock_trees_4.rst``
+   * - exc-route-13v
+     - 9feb588, ECO 3d69882
+     - exc-route-13u's routed top through the ECO with the clone leaves balanced; sign-off of electrical, clocks and slack: all pass
+     - 0.187
+     - 0
+     - 0.064
+     - 0
+     - 0
+     - not read
+     - not read
+     - ``clock_trees_4.rst``
 
 The sizing-exc row gives the first setting, ``FB_TAPS`` = 4, and the
 sizing-exc-flow row the final one, ``FB_TAPS`` = 3. The hold of

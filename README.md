@@ -149,8 +149,11 @@ exc-route-13t, passed `electrical` and then failed the 150 ps clock slew
 limit at one AXI register, 158 ps on a leaf spanning 640 um. 9feb588 builds
 the clone branch's leaves by distance; its trial, exc-route-13u, has 89.6 ps
 of worst clock slew and setup +0.193 ns, and fails the AXI port skew by
-0.08 ns (0.664 ns, at most 0.582) on the three registers of that branch,
-which no step yet balances on the extraction. The clock-tree pictures in
+0.08 ns (0.664 ns, at most 0.582) on the three registers of that branch.
+3d69882 balances those leaves in the ECO; on that top, exc-route-13v,
+`electrical`, `clocks` and `slack` pass (setup +0.187 ns, hold +0.064 ns,
+AXI port skew 0.154 ns), and the other checks were not run. The next step
+is one `make signoff` from a fresh clone at main. The clock-tree pictures in
 `runs/dorado_chan_clock_tree.png`, `runs/dorado_exc_clock_tree.png` and the
 `_clock_layout` pictures beside them are so11's. No release 1.1 is signed
 off, and the table above still gives release 1.0.1.
