@@ -124,7 +124,7 @@ buffer that made the divider's clock earlier; 99412fa lets the step go on
 past one such round (`runs/clock_trees_4.rst`).
 
 so11, `make signoff` from a fresh clone at 99412fa, is the first run to
-build and sign off the top with the new trees. Every step passes but the
+build the top with the new trees and run its sign-off. Every step passes but the
 top's whole and release runs, which fail `electrical` on two configuration
 nets to `u_chan0` (455 fF on a 1.0 mm piece, at most 300 fF), so `make`
 exited 2. Its flat clock report meets every release 1.1 target:
