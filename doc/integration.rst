@@ -25,8 +25,9 @@ Outline and supply
   at y = 701.34 um and the VSS taps on the strap at y = 751.34 um. The
   TopMetal2 straps are 5 um wide, run the whole length of the die and
   alternate VDD and VSS every 50 um; TopMetal2 carries nothing else. The IR
-  budget of the block covers the drop from these taps inward (0.92% at full
-  load in exc-route-8), and the chip grid must hold the taps at the supply.
+  budget of the block covers the drop from these taps inward (0.877% at
+  full load in so13, the run of release 1.1), and the chip grid must hold
+  the taps at the supply.
 
 Pins
 ----
@@ -35,7 +36,8 @@ The pins are placed by the flow inside fixed regions, so their exact
 positions move with each placement. The table gives the regions and the
 positions in the layout of exc-route-8, in um from the die's south-west
 corner along the edge (``flow/scripts/pin_table.tcl`` prints them from a
-database).
+database). The layout of release 1.1, run so13, has its pins at the same
+positions, read with the same script.
 
 .. list-table::
    :header-rows: 1
@@ -112,9 +114,36 @@ Abutment budgets
 The budgets count from the mean clock arrival at the port registers of the
 block. The chip clock tree must therefore balance the registers of the
 neighbours to those port registers, whose insertion delay is given in the
-Liberty view of the block (6.42 ns at slow in exc-route-8, with the AXI
-divider's offset). In exc-route-8 the partitions' registers sat 0.31 to
-0.50 ns ahead of the top's mean at slow (4.34 to 4.52 ns against 4.84 ns). Inputs are assumed to be driven by ``sg13g2_buf_4``
+Liberty view of the block. In release 1.1 (run so13) the mean arrival at the
+port registers is, at slow, typical and fast:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow
+     - typical
+     - fast
+   * - ``clk_core`` (from ``clk``)
+     - 3.430 ns
+     - 2.207 ns
+     - 1.527 ns
+   * - ``clk_axi`` (from ``clk``, through the divider)
+     - 3.607 ns
+     - 2.298 ns
+     - 1.568 ns
+   * - ``clk_tck`` (from ``jtag_tck``)
+     - 1.369 ns
+     - 0.928 ns
+     - 0.664 ns
+
+The views give ``clk`` a mean arrival of 3.368, 2.170 and 1.506 ns, and the
+slow view a maximum clock tree path of 3.906 ns. In release 1.0.1 the
+``clk_axi`` figure at slow was 6.42 ns, so a chip clock tree balanced to that
+release must take about 2.8 ns out of the branch to this block. Every
+register of the die lies within 3.112 to 3.969 ns at slow, and the
+partitions' registers sit 0.13 to 0.16 ns ahead of the top's mean (3.284 to
+3.313 ns against 3.440 ns). Inputs are assumed to be driven by ``sg13g2_buf_4``
 or stronger, and each output to see at most 20 fF.
 
 .. list-table::
@@ -279,17 +308,16 @@ The views were not timed with it.
 Open misses
 -----------
 
-Both levels sign off in all four modes. Release 1.0.1 hands over the
-layouts of release 1.0 unchanged: chan-route-11 and exc-route-11 of
-signoff-6 (``runs/signoff_4.rst``) are chan-route-8 and exc-route-8 again, with equal figures and
-GDS that agree once their write dates are set aside, so the figures that
-this note gives for exc-route-8 hold for both. Two items stay open and are
-listed in ``signoff/pending``:
+Both levels sign off in all four modes. Release 1.1 hands over the
+layouts of so13 (``runs/signoff_5.rst``), with new clock trees at both
+levels; the pins, outline, supply taps and port budgets are those of
+release 1.0.1. Two items stay open and are listed in ``signoff/pending``:
 
-- The top's DRC ran without the deck's extra rule sets. Three attempts did
-  not finish. The last, on the released layout, ran out of the machine's
-  48 GB within ten minutes, because each extra part holds 10 to 20 GB on the
-  top.
+- The top's DRC ran without the deck's extra rule sets. Three attempts on
+  earlier layouts did not finish. The last, on the layout of release 1.0,
+  ran out of the machine's 48 GB within ten minutes, because each extra part
+  holds 10 to 20 GB on the top. The rule sets have not been run on release
+  1.1's layout.
 - The 7:4 resampler attenuates its interpolation images by 22.4 dB, with
   2.37 dB of passband ripple. The upconverter's filtering must allow for
   this.

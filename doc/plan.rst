@@ -785,6 +785,12 @@ so both layers stay free for signals apart from the via stacks down to the
 cell rails. The longest run, from the pins of ``u_chan0`` to the top centre,
 is about 3.5 mm and starts at a partition output register.
 
+The top's ECO gives every driver whose loads lie together more than 400 um
+away a row of ``sg13g2_buf_8`` repeaters, one every 400 um, since the 0.3 pF
+limit holds for every driver size and the configuration nets to
+``u_chan0``, 1.8 mm long, kept 455 fF on their last piece after timing
+repair (run so11). The partition's ECO adds no repeaters.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -881,7 +887,13 @@ it cloned the AXI clock mux, which hung ``s_axil_aclk`` from the clone and
 split the forwarded clock from ``clk_axi``. The hook after the tree puts a
 buffer in each clone's place, fed from the cell that it copies, and the top's
 timing repair clones no gates. It also splits any tree buffer that drives more
-than the fanout limit of 8 (run exc-route-3).
+than the fanout limit of 8 (run exc-route-3). A clone's leaf buffers take at
+most 8 registers within 150 um of their group's first, since a leaf of three
+AXI registers 640 um apart broke the 150 ps clock slew limit (run
+exc-route-13t). Leaves by distance give the clone's AXI registers unequal
+wire, so the ECO puts buffers ahead of each clone leaf whose registers lead
+the AXI registers' mean on the extraction until it is within 0.05 ns (run
+exc-route-13v).
 
 Partition outputs
 ~~~~~~~~~~~~~~~~~

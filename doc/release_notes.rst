@@ -1,6 +1,203 @@
 Dorado-EXC release notes
 ========================
 
+Release 1.1
+-----------
+
+Release 1.1 rebuilds the clock distribution of both levels and turns what it
+saves into setup margin. The clock stays at 103 MHz, and the RTL (frozen at
+a299ff2), the outline, the partitions' placement, the locked limits, the
+uncertainties, the derates and the exceptions are those of release 1.0.1.
+The figures come from one ``make signoff`` from a fresh clone with an empty
+build folder, run so13 at commit 9cf9fe0, in which all fourteen steps
+passed (``runs/signoff_5.rst``). The repository carries no tags, so the
+release is named by the commit that carries these notes.
+
+What changed
+~~~~~~~~~~~~
+
+- The top's clock trunk is an H along the south corridor: a feed from
+  ``clk`` to a root midway between the outer partition pins, two equal arms
+  and four equal legs, so every partition clock pin sits behind the same wire
+  and the same ``sg13g2_buf_16`` cells. The trunk nets are routed 0.8 um
+  wide and 0.8 um apart. The top's registers take a third branch to the
+  centre column, delayed to the partitions' mean insertion delay from their
+  slow timing view and balanced again on the extraction in the ECO.
+- ``clk_axi``'s registers are reached from the clock mux by trunk buffers,
+  and the divider takes the tap that brings the AXI registers to the core's.
+  The tree builder's clones of clock cells are replaced by buffers fed from
+  the cell that they copy, a clone's leaves take registers within 150 um,
+  and the ECO balances each clone leaf to the AXI registers' mean.
+- Inside the partition, leaves are 150 um across with at most 8 sinks, the
+  branches have a buffer every 200 um, and the tree builder's delay chains
+  are removed. The SRAM clock pins lead the registers' mean by 0.15 ns
+  through delay cells of their own, the west column has a tree of its own,
+  the clock gates are moved up their trees by the tree step and left there
+  by the ECO, and the scan chain end latches are fed 0.1 ns ahead of the
+  mean.
+- Setup is repaired to +0.2 ns after the tree at both levels, and the ECO's
+  check rounds end only once the extraction meets +0.15 ns.
+- The top's ECO puts ``sg13g2_buf_8`` repeaters every 400 um on a driver
+  whose loads lie together more than 400 um away.
+- ``make flat-timing`` holds the release 1.1 clock and setup targets (plan
+  document, Clock tree) and fails when one is missed or missing; on release
+  1.0.1's layouts it fails with nine targets missed.
+- ``make clock-power`` gives the clock network's share of each level's
+  full-load power, and ``make clock-pictures`` draws each level's clock
+  tree and its layout.
+- The testbench and its cases are locked with the limits, and ``signoff
+  lock`` passes on them.
+- The RTL, the outline, the partitions' placement, the locked limits, the
+  uncertainties, the derates and the exceptions are those of 1.0.1. The
+  clock stays at 103 MHz.
+
+Sign-off
+~~~~~~~~
+
+Both levels give SIGNOFF PASS in all four modes in their whole runs, the
+partition with 29 checks and the top with 31, ``levels`` included, and in
+their release runs, with 30 and 32. The partition's MBIST window gives
+SIGNOFF PASS with 29, and the top's window counts each partition with that
+window's 24.16 mW. ``signoff lock`` passes on the locked testbench and
+limits inside each whole run. The project's own checks pass on the final
+netlists and layouts: the floorplan and scan checks, scan shift through all
+21 chains, the four-state reset check, flat timing with the release 1.1
+targets, MBIST through the TAP in 20,874 cycles and the hand-off check
+(16 of 16 sessions, every difference 0.0 ps).
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 1.0.1's figures come from its run signoff-6 at 100331e
+(``runs/signoff_4.rst``) and from the reading of its trees in
+``runs/clock_trees_1.rst``; release 1.1's from so13. Clock arrivals are
+those of the flat clock report (``make flat-timing``) at slow in mode func,
+with the SRAM clock pins counted among their partition's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 target
+     - release 1.0.1
+     - release 1.1
+   * - each partition's registers: arrival, spread
+     - spread 0.40 ns
+     - 3.987 to 4.912 ns, 0.769 ns
+     - 3.112 to 3.509 ns, 0.368 ns
+   * - delay cells in each partition's tree
+     - each with its purpose
+     - 33 delay buffers in four chains of 2 to 14 cells, all on SRAM
+       branches
+     - no ``delaybuf``; 13 SRAM lead cells, which clock the SRAMs 0.15 ns
+       ahead of the registers' mean
+   * - the top's registers: arrival, spread (``clk_axi`` and useful-skew
+       cells included)
+     - spread 1.00 ns
+     - 4.365 to 6.704 ns, 2.339 ns
+     - 3.304 to 3.969 ns, 0.664 ns
+   * - every register of the die: latest, spread
+     - 5.00 ns, 1.20 ns
+     - 6.704 ns, 2.717 ns
+     - 3.969 ns, 0.857 ns
+   * - the four partition clock pins
+     - within 0.15 ns
+     - within 0.186 ns
+     - within 0.028 ns, at 1.984 to 2.012 ns
+   * - setup at slow, func and mbist: partition / top / flat
+     - +0.150 ns
+     - +0.055 / +0.012 / +0.012 ns
+     - +0.345 / +0.187 / +0.187 ns
+   * - setup at slow, shift and capture: partition / top / flat
+     - positive
+     - not recorded / not recorded / +1.473 ns
+     - +3.374 / +2.142 / +2.114 ns
+   * - hold, worst mode and corner: partition / top / flat
+     - met at fast and slow
+     - +0.045 / +0.075 / +0.046 ns
+     - +0.035 / +0.064 / +0.036 ns (all at fast; at slow +0.064 / +0.191 /
+       +0.066 ns)
+   * - full-load power: partition / top with four partitions
+     - not above 1.0.1's
+     - 28.79 / 144.96 mW
+     - 26.44 / 132.13 mW
+   * - clock network in the full-load window (``make clock-power``):
+       partition / the top's own
+     - reported
+     - 7.04 of 28.79 mW / 11.15 of 29.80 mW
+     - 4.69 of 26.44 mW / 8.27 of 26.38 mW
+   * - MBIST-window power: partition / top
+     -
+     - 26.35 / 126.15 mW
+     - 24.16 / 114.46 mW
+   * - IR drop, full load: partition / top
+     - inside 0.6% / 1.0%
+     - 0.27% / 0.92%
+     - 0.083% / 0.877%
+   * - IR drop, MBIST window: partition / top
+     - inside 0.6% / 1.0%
+     - 0.25% / 0.79%
+     - 0.068% / 0.763%
+   * - hold buffers: partition / top (share of cell area)
+     - recorded
+     - 296 / 616 (1.53% / 3.05%)
+     - 208 / 362 (1.73% / 2.03%)
+   * - top cells: synthesis / routed (+ antenna diodes)
+     - recorded
+     - 16,058 / 23,671 (+416)
+     - 16,058 / 23,088 (+449)
+   * - rebuffer cells in ``u_fb``: placed / routed
+     - recorded
+     - 491 / 343
+     - 184 / 275
+   * - useful skew on ``u_fb``
+     - included in the top's spread
+     - 42 delay cells, 76 registers
+     - 43 delay cells, 76 registers
+   * - clock slew at typical: partition / top
+     - 150 ps
+     - 45 / 107.3 ps
+     - 93.4 / 89.8 ps
+   * - partition's timing view, mean arrival behind the clock pin: slow /
+       typical / fast
+     -
+     - 1.967 ns at slow
+     - 1.425 / 0.917 / 0.624 ns
+   * - mean clock arrival at the port registers at slow (sign-off):
+       partition / top ``clk_core`` / top ``clk_axi``
+     -
+     - 2.24 ns / not recorded / 6.42 ns
+     - 1.730 / 3.430 / 3.607 ns
+
+The partition's hold buffers are fewer but larger than in release 1.0.1,
+so their share of the area grew by 0.2 points. The partition's worst clock
+slew rose from 45 to 93.4 ps with the new tree, whose cause was not traced;
+the limit is 150 ps.
+
+Hand-off changes for chip integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The top's clock insertion delay is about 3 ns shorter: the mean arrival
+  at its port registers at slow is 3.43 ns for ``clk_core`` and 3.61 ns
+  for ``clk_axi``, against 6.42 ns for ``clk_axi`` in release 1.0.1, and
+  the views give 3.37 ns (slow), 2.17 ns (typical) and 1.51 ns (fast)
+  behind ``clk``. The chip clock tree must be balanced to these figures
+  (Dorado-EXC integration notes, Abutment budgets).
+- Ports, pin positions, the outline, the supply taps, the port budgets and
+  the latency at the ports in cycles are those of release 1.0.1.
+
+Open items
+~~~~~~~~~~
+
+- The top's DRC with the deck's extra rule sets has not been run on release
+  1.1's layout; on release 1.0's it ran out of the machine's memory. The item
+  stays in ``signoff/pending``.
+- The resampler's images are unchanged (``signoff/pending``).
+- Nine mutants survive the bench, the same as in release 1.0.1
+  (``runs/mutants_2.rst``).
+- The top's setup margin of +0.187 ns rests on the ECO's last sizing round:
+  its first check round after the long-wire repeaters reads +0.015 ns.
+
 Release 1.0.1
 -------------
 

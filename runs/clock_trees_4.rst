@@ -333,3 +333,6 @@ What follows
 One ``make signoff`` from a fresh clone at the commit that carries this
 record, to judge every check and target at once. so12, started at a163ef3,
 was stopped once exc-route-13t showed the clock slew miss.
+
+so13 ran it at 9cf9fe0, which changes only the README after this record, and
+passed every step (``runs/signoff_5.rst``).

@@ -567,6 +567,17 @@ only, without macros or partitions.
      - not read
      - not read
      - ``clock_trees_4.rst``
+   * - so13
+     - 9cf9fe0
+     - make signoff for release 1.1: every step passes, both levels SIGNOFF PASS whole, release and in the partition's MBIST window; flat timing meets every release 1.1 target
+     - 0.345 partition, 0.187 top
+     - 0
+     - 0.035 partition, 0.064 top
+     - 0
+     - 0
+     - 0.311 partition, 0.361 top
+     - 23,705 partition, 23,088 top
+     - ``signoff_5.rst``
 
 The sizing-exc row gives the first setting, ``FB_TAPS`` = 4, and the
 sizing-exc-flow row the final one, ``FB_TAPS`` = 3. The hold of
@@ -585,4 +596,4 @@ exc-route-10 (``signoff_3.rst``). Those of exc-route-6, chan-route-9 and
 exc-route-9 come from sign-off runs of the timing group alone. Those of the trials and of
 chan-route-5a come from the flow's or the ECO's own timing, as marked.
 Those of chan-route-12 come from a whole sign-off run that was not recorded, and those of exc-route-12t from our own session on its routed database with the ECO's extraction.
-Those of so9 to so11 come from the whole sign-off runs of ``make signoff``, whose figures were not committed to ``signoff.csv`` since no run is a release; their cell counts leave out fill, decap, tap and antenna diode cells.
+Those of so9 to so11 come from the whole sign-off runs of ``make signoff``, whose figures were not committed to ``signoff.csv`` since no run is a release; their cell counts leave out fill, decap, tap and antenna diode cells. Those of so13, the run of release 1.1, come from its whole sign-off runs, and its figures are those of ``signoff.csv``; its cell counts are counted as so11's.

@@ -12,31 +12,32 @@ placed four times) and a top (`dorado_exc`).
 
 ![Routed top dorado_exc: the four partitions in a row over the south corridor, the top logic in the centre column](runs/dorado_exc_route.png)
 
-The routed top of run exc-route-8, whose layout exc-route-11 repeats: `u_chan0` to `u_chan3` stand west to
-east over the south corridor, which carries the clock trunk and the long top
-wiring, and the top's own logic fills the centre column. The routed
-partition of chan-route-6, whose layout chan-route-8 and chan-route-11 repeat exactly, is in
-`runs/dorado_chan_route.png`, and the placed levels of chan-route-6 and
-exc-route-4 in `runs/dorado_chan_place.png` and `runs/dorado_exc_place.png`.
+The routed top of run so13, release 1.1's `make signoff` at commit 9cf9fe0: `u_chan0` to
+`u_chan3` stand west to east over the south corridor, which carries the
+clock trunk and the long top wiring, and the top's own logic fills the
+centre column. The routed partition of so13 is in
+`runs/dorado_chan_route.png`, each level's clock tree and its clock nets in
+`runs/dorado_chan_clock_tree.png`, `runs/dorado_exc_clock_tree.png` and the
+`_clock_layout` pictures beside them, all drawn from so13. The placed levels
+of the earlier runs chan-route-6 and exc-route-4 are in
+`runs/dorado_chan_place.png` and `runs/dorado_exc_place.png`.
 
 ## Status
 
-**Release 1.0.1** (`doc/release_notes.rst`, commit 2f51c39). One `make
-signoff` from a fresh clone with an empty build folder, run signoff-6 at
-commit 100331e, built both levels and gave **SIGNOFF PASS** at both, in all
-four modes and at the slow, typical and fast corners, in their whole runs
-(the partition `dorado_chan`, run chan-route-11, with 29 checks, and the top
-`dorado_exc`, run exc-route-11, with 31, `levels` included), in the
+**Release 1.1** (`doc/release_notes.rst`), the clock trees of both levels
+rebuilt at 103 MHz. One `make signoff` from a fresh clone with an empty
+build folder, run so13 at commit 9cf9fe0, built both levels and gave
+**SIGNOFF PASS** at both, in all four modes and at the slow, typical and
+fast corners, in their whole runs (the partition `dorado_chan` with 29
+checks, and the top `dorado_exc` with 31, `levels` included), in the
 partition's MBIST window (29) and in their release runs (30 and 32). The
-top's MBIST window counted each partition at that window's 26.35 mW. The
 project's own checks on the same layouts pass: floorplan and scan, scan
-shift through all 21 chains, the four-state reset check, flat timing, MBIST
-through the TAP, and the hand-off check, in which plain `sta` on the
-hand-off views gives the whole runs' worst slacks. `make` exited 0 with
-every step passing (`runs/signoff_4.rst`). The layouts are those of release
-1.0, with equal GDS digests, and the top's setup margin is 12 ps at slow.
-The table's figures come from signoff-6 and are in `runs/signoff.csv`. The
-RTL is frozen at a299ff2 (see below).
+shift through all 21 chains, the four-state reset check, flat timing with
+the release 1.1 clock targets, MBIST through the TAP, and the hand-off check.
+All fourteen steps passed (`runs/signoff_5.rst`). The table's figures come
+from so13 and are in `runs/signoff.csv`; the clock figures come from its flat
+clock report (`make flat-timing`). The RTL is frozen at a299ff2 (see below).
+Release 1.0.1 stays buildable from its commit, 2f51c39.
 
 | target | limit | measured | where |
 |---|---|---|---|
@@ -47,116 +48,64 @@ RTL is frozen at a299ff2 (see below).
 | mutants caught | 85% of 30, 70% of 20 | passed at both levels | signoff mutants |
 | coverage, lines / branches | 90% / 90% | passed at both levels | signoff coverage, in CI |
 | planted faults caught | every one | 3 of 3 | signoff faults |
-| setup, every mode and corner | not negative | partition +0.055 ns, top +0.012 ns (slow, func and mbist) | signoff slack |
-| hold, every mode and corner | not negative | partition +0.045 ns, top +0.075 ns | signoff slack |
-| flat timing across the hierarchy | not negative | setup +0.012 ns (func, mbist) and +1.473 ns (shift, capture) at slow; hold +0.046 ns at fast in every mode | `make flat-timing` |
-| IR drop, full-load window (signed off) | 0.6% partition, 1.0% top | 0.27% partition (28.8 mW), 0.92% top (145.0 mW with the four partitions) | signoff ir |
-| IR drop, MBIST window | the same shares | 0.25% partition (26.35 mW), 0.79% top (126.15 mW with the four partitions) | `make signoff`, MBIST steps |
+| setup, every mode and corner | not negative; release 1.1 target +0.150 ns in func and mbist | partition +0.345 ns, top +0.187 ns (slow, func and mbist) | signoff slack |
+| hold, every mode and corner | not negative | partition +0.035 ns, top +0.064 ns (fast) | signoff slack |
+| flat timing across the hierarchy | not negative; +0.150 ns setup in func and mbist | setup +0.187 ns (func, mbist) and +2.114 ns (shift, capture) at slow; hold +0.036 ns at fast and +0.066 ns at slow in every mode | `make flat-timing` |
+| clock spread at slow, each partition's registers | release 1.1 target 0.40 ns | 0.368 ns | `make flat-timing` |
+| clock spread at slow, the top's registers | release 1.1 target 1.00 ns | 0.664 ns | `make flat-timing` |
+| every register of the die at slow | release 1.1 targets: latest 5.00 ns, spread 1.20 ns | latest 3.969 ns, spread 0.857 ns | `make flat-timing` |
+| the four partition clock pins at slow | release 1.1 target within 0.15 ns | within 0.028 ns (1.984 to 2.012 ns) | `make flat-timing` |
+| IR drop, full-load window (signed off) | 0.6% partition, 1.0% top | 0.083% partition (26.44 mW), 0.877% top (132.13 mW with the four partitions) | signoff ir |
+| IR drop, MBIST window | the same shares | 0.068% partition (24.16 mW), 0.763% top (114.46 mW with the four partitions) | `make signoff`, MBIST steps |
+| full-load power | release 1.1 target: not above 1.0.1's 28.79 mW partition, 144.96 mW top | 26.44 mW partition, 132.13 mW top | signoff power |
+| clock network power, full-load window | reported | partition 4.69 of 26.44 mW, the top's own 8.27 of 26.38 mW | `make clock-power` |
 | DRC, LVS, antennas, routing | clean | clean at both levels; the top's DRC without the deck's extra rule sets (below) | signoff drc, lvs, antenna, routing |
 | release sign-off | SIGNOFF PASS | partition 30 checks, top 32 | `signoff run --release` in `make signoff` |
 | hand-off SDCs | plain SDC, worst slacks in plain `sta` within 5 ps of the whole runs | 16 of 16 sessions, every difference 0.0 ps | `make handoff-check` |
 | slew, capacitance, fanout | Liberty limits, fanout 8 | met at both levels | signoff electrical |
-| clock slew | 150 ps | partition 45 ps, top 107 ps | signoff clocks |
-| clock latency and port skew | ports within 500 ps (top 3% with macros) | partition 2.24 ns, port skew 0.42 ns; top 6.42 ns, port skew met with the AXI divider listed as an offset | signoff clocks |
-| partition cells | 17,000 planned | 20,866 at synthesis, 24,090 placed and routed | signoff size |
-| top cells (`FB_TAPS` = 3) | 16,000 planned, at most 32,000 | 16,058 at synthesis, 24,087 placed and routed | signoff size, `runs/sizing.rst` |
-| partition utilization at the final database | 52% within 2 points | 51.8% | own floorplan check |
-| hold buffers | under 10% of cell area | 1.53% partition, 3.05% top | own floorplan checks |
+| clock slew | 150 ps | partition 93.4 ps, top 89.8 ps | signoff clocks |
+| clock latency and port skew | ports within 500 ps (top 3% with macros) | partition mean 1.73 ns, port skew 0.203 ns; top `clk_core` mean 3.43 ns, port skew 0.122 ns, `clk_axi` 0.154 ns (at most 0.582) | signoff clocks |
+| partition cells | 17,000 planned | 20,866 at synthesis, 23,705 routed (+82 antenna diodes) | signoff size, `runs/signoff_5.rst` |
+| top cells (`FB_TAPS` = 3) | 16,000 planned, at most 32,000 | 16,058 at synthesis, 21,482 placed, 23,088 routed (+449 antenna diodes) | signoff size, `runs/signoff_5.rst` |
+| partition utilization at the final database | 52% within 2 points | 50.9% | own floorplan check |
+| hold buffers | under 10% of cell area | 1.73% partition (208 cells), 2.03% top (362 cells) | own floorplan checks |
 | outline | 5:1, channels at most 50 um, die-area goals | partition 1560 x 1294.02 um (2.02 mm2), die 7370.1 x 1474.02 um (10.86 mm2), channels 39.84 um | own top check, signoff goals |
 | scan | chains within 10% of the mean, flushed on the final netlist | 21 chains within 1.2%; shift simulation passes on the final netlists | `make scan-chains scan-shift` |
 | four-state reset | no control output unknown after reset | passes on the final netlists | `make xprop` |
 | layers | partition to Metal5, top to TopMetal1, TopMetal2 power only | held | signoff routing |
 
-The top's setup closed in three steps, each recorded in `runs/exc_route_6.rst`:
-the rebuffer chains that timing repair strings after the tree are removed,
-the transform sums of `u_fb` are clocked one delay cell later, and the ECO's
-extract-and-check rounds size cells until the extraction meets setup.
+Against release 1.0.1 the clock trees are shorter and balanced: the latest
+register of the die at 3.97 ns against 6.70, the die's spread 0.86 ns
+against 2.72, and the top's setup margin +0.187 ns against +0.012. The top
+with its partitions takes 132.13 mW against 144.96, and the hold buffers
+number 208 against 296 in the partition and 362 against 616 at the top. The
+release notes give every figure before and after. The partition has no delay chains
+left; its only delay cells clock the SRAMs 0.15 ns ahead of its registers.
 
 Open:
 
 - The top's whole run leaves out the DRC deck's extra rule sets
   (`extra_rules = false`, as a release run does over 10,000 cells). On the
-  released layout rebuilt, the four extra parts that sign-off starts
+  layout of release 1.0 rebuilt, the four extra parts that sign-off starts
   together held 13 to 20 GB each within ten minutes, and the 48 GB machine
   ended three of them. Two earlier attempts on older layouts ran out of time
-  (`runs/drc_extra_1.rst`). In `signoff/pending`.
+  (`runs/drc_extra_1.rst`). The rule sets have not been run on release
+  1.1's layout. In `signoff/pending`.
 - The 7:4 resampler's 42-tap prototype passes 0 to 3.81 MHz with 2.37 dB of
   ripple and attenuates the interpolation images by only 22.4 dB. In
   `signoff/pending`.
-- Nine mutants survive the bench (five in the partition's run, four in the
-  top's). None can be reached from the ports under the interface document's
-  rules, for the reasons in `runs/mutants_2.rst`, and no test was added.
+- The top's mutant run reports four survivors and the partition's five
+  (the same mutants as in release 1.0.1). None can be reached from the ports
+  under the interface document's rules, for the reasons in
+  `runs/mutants_2.rst`, and no test was added.
+- The top's setup margin rests on the ECO's last check round: the first
+  round after the long-wire repeaters reads +0.015 ns, and sizing brings it
+  to +0.187 ns (`runs/signoff_5.rst`).
 
-## Work toward release 1.1
-
-Release 1.1 rebuilds the clock trees of both levels and turns what they save
-into setup margin. Its plan and targets are in the plan document
-(Dorado-EXC plan, Clock tree), and the causes found in the trees of release
-1.0.1 in `runs/clock_trees_1.rst`. The flow on main carries the new trees:
-an H-shaped trunk at the top that gives the four partition pins the same
-wire and buffers, and in the partition leaves 150 um across, no delay
-chains, SRAMs clocked 0.15 ns ahead by delay cells of their own and the west
-column on a tree of its own. `make flat-timing` now holds the release 1.1
-targets, so `make signoff` at main fails its flat timing step until they are
-met; release 1.0.1 stays buildable from its commit.
-
-The first partition built with them, run chan-route-12 (`runs/clock_trees_2.rst`),
-passes every check of a whole sign-off run but the comparison with release
-1.0.1's recorded figures, since it was not recorded: setup +0.464 ns against
-+0.055, hold +0.050 ns, 26.46 mW against 28.79 (4.73 mW of it in the clock
-network, against 7.04), IR drop 0.078%, and a mean insertion delay of 1.73 ns
-against 2.24. Its clock pins still spread by 0.84 ns, over the 0.40 ns target,
-because of one register that the ECO moved onto the SRAM tree and end latches
-aimed 0.25 ns ahead of the mean; both are fixed in the scripts (65d76ec,
-660877a) but not yet built. The top's new trunk was built once as a trial on
-the old partition views (exc-route-12t): the four partition pins arrive
-within 0.013 ns of each other at 2.0 ns, against 0.19 ns at 2.55 to 2.74, and
-the core registers' latest arrival is 4.79 ns. Its ECO stopped in detailed
-routing on a net of the trunk run to the AXI clone, and its AXI registers
-came out 0.9 ns ahead of the core's, because the tree step balances them on
-the wire estimate and the ECO does not balance them again.
-
-Two runs of `make signoff` at 29c8a6b (so8 and so9, `runs/clock_trees_3.rst`)
-built the partition with the new trees and signed it off whole (so9: setup
-+0.345 ns, hold +0.035 ns, 26.44 mW), and both stopped in the top's tree
-step on the AXI clock's balance. so10 at 6e1e1cf stopped there again, on a
-buffer that made the divider's clock earlier; 99412fa lets the step go on
-past one such round (`runs/clock_trees_4.rst`).
-
-so11, `make signoff` from a fresh clone at 99412fa, is the first run to
-build the top with the new trees and run its sign-off. Every step passes but the
-top's whole and release runs, which fail `electrical` on two configuration
-nets to `u_chan0` (455 fF on a 1.0 mm piece, at most 300 fF), so `make`
-exited 2. Its flat clock report meets every release 1.1 target:
-
-| target at slow (`make flat-timing`, so11) | bound | release 1.0.1 | so11 |
-|---|---|---|---|
-| each partition's register spread | 0.40 ns | 0.77 ns | 0.368 ns |
-| the top's register spread, useful-skew cells included | 1.00 ns | 2.34 ns | 0.869 ns |
-| latest register of the die | 5.00 ns | 6.70 ns | 3.901 ns |
-| die register spread | 1.20 ns | 2.72 ns | 0.911 ns |
-| four partition clock pins | within 0.15 ns | 0.19 ns | 0.139 ns |
-| setup, func and mbist: partition / top / flat | +0.150 ns | +0.055 / +0.012 / +0.012 ns | +0.345 / +0.260 / +0.260 ns |
-| hold, worst: partition / top / flat | 0 | +0.045 / +0.075 / +0.046 ns | +0.035 / +0.048 / +0.036 ns |
-| full-load power: partition / top with partitions | 28.79 / 144.96 mW | 28.79 / 144.96 mW | 26.44 / 132.07 mW |
-| clock network power: partition / top's own | reported | 7.04 / 10.50 mW | 4.69 / 8.24 mW |
-
-The partition's Liberty view now gives a mean insertion delay of 1.425 ns at
-slow, against 2.24 ns. Hold-buffer counts, routed cells and the rebuffer
-cells of `u_fb` before and after are in the record. The top's electrical
-miss is repaired by repeaters in the top's ECO (a163ef3); a trial of it,
-exc-route-13t, passed `electrical` and then failed the 150 ps clock slew
-limit at one AXI register, 158 ps on a leaf spanning 640 um. 9feb588 builds
-the clone branch's leaves by distance; its trial, exc-route-13u, has 89.6 ps
-of worst clock slew and setup +0.193 ns, and fails the AXI port skew by
-0.08 ns (0.664 ns, at most 0.582) on the three registers of that branch.
-3d69882 balances those leaves in the ECO; on that top, exc-route-13v,
-`electrical`, `clocks` and `slack` pass (setup +0.187 ns, hold +0.064 ns,
-AXI port skew 0.154 ns), and the other checks were not run. The next step
-is one `make signoff` from a fresh clone at main. The clock-tree pictures in
-`runs/dorado_chan_clock_tree.png`, `runs/dorado_exc_clock_tree.png` and the
-`_clock_layout` pictures beside them are so11's. No release 1.1 is signed
-off, and the table above still gives release 1.0.1.
+The release 1.1 work, from the causes found in release 1.0.1's trees to
+so13, is recorded in `runs/clock_trees_1.rst` to `runs/clock_trees_4.rst`
+and `runs/signoff_5.rst`; the plan and targets are in the plan document
+(Dorado-EXC plan, Clock tree).
 
 ## RTL freeze
 
@@ -206,6 +155,7 @@ need ImageMagick.
 | `make floorplan-final` | the floorplan, scan and hold-buffer checks on both final databases |
 | `make flat-timing` | flat timing of both levels from the whole sign-off runs' netlists and parasitics, with the clock report, held to the release 1.1 clock and setup targets |
 | `make clock-power` | the clock network's share of each level's signed-off full-load power |
+| `make clock-pictures` | each level's clock tree and its clock nets as pictures in `runs/`, from the whole sign-off runs |
 | `make power-mbist` | the all-macro MBIST power and IR window at both levels; the whole runs sign off the full-load window |
 | `make signoff-mbist` | the same two windows as steps with a summary, on levels that are already built and signed off whole |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and an SDC per mode and corner for both levels in `build/handoff`, then `make handoff-check` |
