@@ -47,10 +47,6 @@ What changed
   tree and its layout.
 - The testbench and its cases are locked with the limits, and ``signoff
   lock`` passes on them.
-- The RTL, the outline, the partitions' placement, the locked limits, the
-  uncertainties, the derates and the exceptions are those of 1.0.1. The
-  clock stays at 103 MHz.
-
 Sign-off
 ~~~~~~~~
 
