@@ -39,6 +39,7 @@ faults:
 -include flow/backend.mk
 -include tests/gate/gate.mk
 -include flow/signoff.mk
+-include flow/eco.mk
 
 # CI
 check-function: bench mutants coverage faults

@@ -7,8 +7,11 @@ R1 to R9 come from that review, and C1 to C5 from a second reading of the
 plan. Each fix is now part of the plan, the interface document or the locked
 limits. N1 to N6 come from a review of the release 1.1 clock plan (Dorado-EXC
 plan, Clock tree) and its scripts, on the databases of release 1.0.1, before
-the first build with the new trees. Bench runs are named as in the plan (Dorado-EXC plan, Budgets and
-checks).
+the first build with the new trees. E1 to E3 come from a review of the
+release 1.2 resampler (Dorado-EXC plan, Resampler of release 1.2), read
+against the specification with the model, the table generator and the RTL
+at 15 taps a phase, before any layout work. Bench runs are named as in the
+plan (Dorado-EXC plan, Budgets and checks).
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +205,35 @@ checks).
      - The walk stops at ``clk_regs``, below the balance cells.
      - the top's tree step log (FLW-0155); ``make flat-timing``, row ``top
        skew``
+   * - E1
+     - At 15 taps a phase the cost estimate reached 329,497 um2 of the
+       329,863 um2 that 54% allows, before the history's gated tree: 56 new
+       ``sg13g2_buf_8`` leaves alone take it to 54.16%. The planned fallback,
+       plain flops inside the history, fails the project's own scan check,
+       which allows no plain flop and walks chains through scan pins only.
+     - high
+     - 14 taps a phase, the cheapest filter that meets both targets (51.27 dB,
+       0.179 dB), which saves a history entry and a product slot. The tree
+       reuses the 50 leaves that fed the old resampler alone. Utilization is
+       judged at the final database, after the tree and all repair, and the
+       plan gives no fallback that the checks would refuse.
+     - our floorplan check on the ECO's final database; ``make eco-filter``
+   * - E2
+     - The plan put lockup latches where a chain enters or leaves the gated
+       history. The scan check ends a chain at its first latch, so every
+       such chain would fail, and the stitcher's clock root already passes
+       through clock gates (the IFFT's gated registers share the root).
+     - medium
+     - No lockup latch at the history. Its tree is balanced to the mean
+       register latency and hold repair covers the shift paths.
+     - our scan check and scan shift simulation on the ECO's final netlist
+   * - E3
+     - The plan gave the latest playout sample six cycles after its strobe
+       (it is four), missed that the top 0.76 MHz of the first image folds
+       into the channel's own band, gave no release 1.2 MER, and left the
+       scan section's chain lengths at release 1.1's.
+     - low
+     - The plan gives the arrival window (-6 to +4 cycles), the in-band fold,
+       the model's MER on release 1.2's tables and the new chain lengths.
+     - ``tests/bench/resampler_bench.sh`` (stop and restart cases at the
+       scheduler's timing); ``make eco-filter``

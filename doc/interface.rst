@@ -229,6 +229,14 @@ symbol 0 of frame 0 of a superframe.
 The symbol period is 2048 + G samples at 64/7 MS/s, which is 23,793 cycles
 for G = 64 and 28,840 cycles for G = 512.
 
+At the 48 MS/s output, counted in samples from the first output sample of
+the start's frame, the useful part of the symbol that begins at boundary b
+(b = 1 for the first symbol played) starts at (b (2048 + G) + G) x 21/4 + D.
+D is the group delay of the resampler and the filter bank, 53.875 samples in
+release 1.2 and 32.875 samples in release 1.1, whose resampler was shorter.
+The frame in which a channel's samples reach the filter bank is the same in
+both releases.
+
 Registers
 ---------
 

@@ -561,14 +561,19 @@ x[2048 - G + s] for s < G and x[s - G] otherwise, where s counts the ticks
 from the boundary. Before the first swap, and after a boundary without a swap,
 the sample is zero.
 
-The 7:4 resampler interpolates by 7 with the 42-tap filter h (``RS_TAPS`` in
+The 7:4 resampler interpolates by 7 with the 98-tap filter h (``RS_TAPS`` in
 the model) and keeps every fourth sample. Output m of a channel, counted from
 its start, is
 
-    y[m] = sat((sum for j = 0 to 5 of h[7j + p] x[r - j] + 2048) >> 12)
+    y[m] = sat((sum for j = 0 to 13 of h[7j + p] x[r - j] + 128) >> 8)
 
 with r = floor(4m/7) and p = 4m mod 7, per component, and x before the start
-taken as zero. The filter has a gain of 8 in its passband.
+taken as zero. Every polyphase branch of h sums to 2048, so the filter has a
+gain of 8 in its passband, as before. The taps are 12-bit signed (at most
+1995 in magnitude), and a branch's sum of products with 16-bit samples fits
+a 29-bit accumulator with the rounding constant. Release 1.1 and earlier used
+a 42-tap filter, with j = 0 to 5, a rounding constant of 2048 and a shift of
+12. The section Resampler of release 1.2 derives the new filter.
 
 Filter bank arithmetic
 ----------------------
@@ -592,6 +597,293 @@ The output sample n = 3r + i (i = 0, 1, 2) is then
 
 per component, where g is the prototype of 6 ``FB_TAPS`` taps and V of a frame
 before reset is zero. The prototype passes a channel at unity gain.
+
+Resampler of release 1.2
+------------------------
+
+Release 1.2 replaces the resampler's filter as an ECO on release 1.1, with
+the rest of both levels unchanged. The 42-tap filter of release 1.1 passed
+the channel with 2.37 dB of ripple and attenuated the interpolation images
+by only 22.4 dB. After the decimation by 4 the second and third images fold
+into the channel's own band, and so does the upper end of the first (12.19 to
+12.95 MHz lands at -3.81 to -3.05 MHz). The lower part of the first image
+(5.34 to 8 MHz) lands in the neighbouring channel, inside the filter bank's
+transition band. With four channels running, the reference receiver reads
+37.7 to 37.9 dB of MER on release 1.1's tables.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - release 1.1
+     - release 1.2 (model)
+   * - image bands, k x 64/7 MHz +- 3.806 MHz, k = 1 to 3, up to 32 MHz
+       at the 64 MHz rate, on the quantized taps
+     - at least 50 dB down
+     - 22.38 dB
+     - 51.27 dB
+   * - passband ripple, 0 to 3.806 MHz
+     - at most 0.2 dB
+     - 2.375 dB
+     - 0.179 dB
+   * - MER of each channel at the 48 MS/s output, four channels at 64-QAM
+       and guard 1/32
+     - at least 40 dB
+     - 37.74 to 37.87 dB
+     - 44.13 to 44.86 dB
+   * - output rate
+     - at least 48.0 MS/s
+     - 48.004 MS/s
+     - 48.004 MS/s (RTL bench)
+   * - frame in which y[m] reaches the filter bank
+     - unchanged, r0 + m + 3
+     -
+     - unchanged
+
+The filter figures are those of ``python3 model/gen_tables.py --check`` on
+each package, and MER that of ``python3 model/mer_check.py``.
+
+Filter length
+~~~~~~~~~~~~~
+
+The passband ends at 3.806 MHz and the first image begins at 64/7 - 3.806 =
+5.337 MHz, so the transition band is 1.531 MHz wide. At the input rate of
+64/7 MS/s that is 0.167 of the sample rate, and a filter with 50 dB of
+stopband needs a span of about 14 input samples whatever its structure. The
+span sets the history that the resampler must keep, and the history is the
+largest single cost: 32 bits a sample in scan flops of 63.5 um2.
+
+We design h with Lawson's iteration towards the least weighted maximum error
+over the passband and the three image bands, with every polyphase branch held
+to the same sum (which puts exact zeros at the image centres), and then round
+it to integers. The rounding error of each branch sum is moved onto the taps
+whose rounding took them furthest from their ideal values, in mirror pairs,
+so h stays symmetric. A greedy search then moves single units between taps of
+one branch (and their mirrors) while that lowers the largest image response
+without raising the ripple past 0.19 dB. The table gives the taps a phase L
+against the figures on the quantized taps, all at the passband weight of 0.25
+that we use (``python3 model/gen_tables.py --survey`` prints it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - L (taps)
+     - coefficient bits
+     - ripple (dB)
+     - images (dB)
+   * - 13 (91)
+     - 12
+     - 0.286
+     - 47.18
+   * - 14 (98)
+     - 12
+     - 0.179
+     - 51.27
+   * - 14 (98)
+     - 11
+     - 0.180
+     - 51.06
+   * - 15 (105)
+     - 12
+     - 0.162
+     - 52.25
+   * - 16 (112)
+     - 12
+     - 0.099
+     - 56.23
+
+Thirteen taps a phase miss both targets. Fourteen meet them with 1.27 dB and
+0.021 dB to spare, and are the cheapest filter that does, so we chose them.
+Each further tap a phase costs a history entry of 32 scan flops (about
+2,000 um2 with its share of the tree), which the area budget below cannot
+spare. Eleven-bit taps would save no Booth row of any lane.
+
+Structure
+~~~~~~~~~
+
+We compared two structures that meet the targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - structure
+     - history (samples)
+     - real multiplies per output
+     - multipliers at 103 MHz
+   * - one polyphase stage, 98 taps
+     - 14 at 64/7 MS/s, and a queue of 2
+     - 28
+     - 5
+   * - halfband interpolator (39 taps) ahead of a 7:8 stage (6 taps a phase)
+     - 20 at 64/7 MS/s and 8 at 128/7 MS/s
+     - about 23 (symmetry halves the halfband's)
+     - 4
+
+The halfband needs the same sharp transition at the input rate, so it keeps
+about 20 input samples, and the 7:8 stage keeps 8 more. It saves one
+multiplier (about 8,000 um2) but needs about 12 more history entries than
+the single stage's 16 (about 24,000 um2 in scan flops). The single polyphase
+stage is the cheaper one, and it keeps today's arithmetic with a longer sum.
+
+An output needs 28 products (14 taps, I and Q). Outputs come every 103/16 =
+6.44 cycles on average, and two strobes can be 6 cycles apart, so each output
+is issued in 6 cycles with 5 multipliers, two of whose 30 slots stay idle.
+The taps' coefficients differ widely in width: the 2 centre taps need 12
+bits, the next 4 need 9 or 10, and the 8 outer ones 8 at most. The lanes are
+therefore sized to their taps, which takes 23 Booth rows instead of 30.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - taps (issue cycles 0 to 5)
+     - takes
+     - coefficient bits
+   * - 0
+     - 7, 7, 6, 6, 5, 5
+     - I of a tap in an even cycle, Q of it in the next
+     - 12
+   * - 1
+     - 9, 9, 8, 8, 4, 4
+     - the same
+     - 10
+   * - 2
+     - idle, idle, 3, 3, 2, 2
+     - the same
+     - 8
+   * - 3
+     - 13, 12, 11, 10, 1, 0
+     - I of a tap every cycle
+     - 8
+   * - 4
+     - 13, 12, 11, 10, 1, 0
+     - Q of a tap every cycle
+     - 8
+
+The table generator derives this schedule and the lane widths from the taps
+and writes them into the package (``RS_LANE_TAP``, ``RS_LANE_BITS``), so that
+they always agree with ``RS_COEFF``. An idle cycle names tap 14, which has no
+sample and whose coefficient the mask holds at zero.
+
+Pipeline and history
+~~~~~~~~~~~~~~~~~~~~
+
+- Output m is issued in the six cycles from three cycles after strobe m.
+  Tap 0, the newest sample x[r], goes in the last cycle, eight cycles after
+  the strobe. Samples arrive between 6 cycles before and 4 cycles after the
+  strobe of the first output that takes them as x[r], so x[r] has been in the
+  queue for at least three cycles when it is read.
+- Each lane selects its sample from a fixed entry in each cycle and its
+  coefficient from a table over (cycle, phase), and registers its product.
+  The next cycle adds the three alternating lanes' products and sends the
+  sum to I after an even cycle and to Q after an odd one, while lanes 3 and 4
+  go to I and Q directly. The accumulators restart from the rounding
+  constant after each output, and the saturated result waits in a register
+  for strobe m + 2, as before.
+- Arriving samples wait in a two-entry queue. Its head is x[r], tap 0 of the
+  output being issued. When r advances (after an output whose phase is 3 or
+  more), the head moves into a 13-entry shift register that holds x[r - 1] to
+  x[r - 13]. The shift register has a clock gate (``sg13g2_slgcp_1``, opened
+  in test mode), so it needs no hold path in front of its flops. x[r + 1] can
+  arrive up to 8 cycles before the last output that takes x[r] as its newest
+  sample has been issued, which is why the queue has two entries. It never
+  needs a third, and an assertion flags a sample that finds it full.
+- Strobes continue while a channel is stopped and no samples arrive. An
+  advance on an empty queue leaves it empty, and the outputs of a stopped
+  channel are not used by the filter bank. The first sample of a run comes
+  four cycles after its start, so a start only empties the queue.
+- Entries for n < 0 are masked through their coefficients, which a start
+  sets to zero together with r, so a start needs no clear.
+
+Latency
+~~~~~~~
+
+y[m] still leaves two cycles after strobe m + 2 and reaches the filter bank
+in frame r0 + m + 3, so the top is unchanged. The filter's own group delay
+grows with its length, from 20.5 to 48.5 samples at 64 MHz (0.32 to
+0.76 us). At the 48 MS/s output a channel's signal therefore arrives 21
+samples later than in release 1.1, which the model's y[m] already holds.
+
+Cost and placement
+~~~~~~~~~~~~~~~~~~
+
+A synthesis of the resampler alone (yosys with the flow's area script, Booth
+multipliers, before scan) gives these estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - release 1.2
+   * - flip-flops
+     - 623
+     - 742
+   * - area at synthesis, without ABC's buffers (um2)
+     - 81,000
+     - 93,800
+
+Scan adds 14.5 um2 a flop. Release 1.1's resampler grew from its scanned
+synthesis to 95,100 um2 at its final database, by 5.7%. The same growth gives
+about 110,600 um2 for the new one, 15,500 um2 more. The rows of the partition
+hold 610,858 um2 and release 1.1's final database has 310,685 um2 of cells
+(50.9%), so the estimate comes to 53.4%, against the ceiling of 54%
+(329,863 um2). The clock tree is not in that figure. The 742 new flops need
+93 leaves of 8 at most, and 50 leaves of release 1.1 fed the old resampler
+alone. Those leaves are kept and take the new flops, the history's under the
+clock gate, so that the tree adds only the leaves beyond them (about 43
+``sg13g2_buf_8``, 1,000 um2, which brings the estimate to 53.6%). The target
+holds at the final database, after the tree and all repair, and that is where
+it is judged.
+
+The old resampler's cells sit in the east half of the band between the bank
+sets, between x = 900 and 1500 um and y = 430 and 850 um. The new cells are
+placed into the room that the old ones leave there and the free room around
+it. Every other cell keeps its place, and the macros, power grid, pins and
+outline stay as release 1.1 left them.
+
+Scan and clock
+~~~~~~~~~~~~~~
+
+The new flops become scan flops and are spliced into the partition's four
+chains in placement order. The partition then has 1,796 scan flops, chains
+of 449, and the die's 21 chains stay within 10% of their mean. The history's
+clock gate passes its clock through, as the IFFT's does, so its flops share
+the partition's clock root and the chains need no lockup latch there. Its
+tree is balanced to the partition's mean register latency (1.730 ns at slow
+in release 1.1), and hold repair covers the shift paths as in the IFFT.
+
+MER measurement
+~~~~~~~~~~~~~~~
+
+The four full-load channels of the workload run through the bit-true model
+(mapper, IFFT, playout, resampler, filter bank), and a floating-point
+receiver works on the 48 MS/s output. Slot k sits at +8k MHz, so each channel
+is brought to baseband by exp(-j2 pi k n / 6). A symbol's useful part is 2048
+ticks, exactly 10,752 samples at 48 MS/s, and carrier k falls in bin
+k - 852 of a 10,752-point DFT, so no resampling is needed. The window begins
+half a guard ahead of the useful part after the chain's group delay, and the
+spectrum is rotated back by that advance. The first symbol after the start
+is skipped.
+
+For each carrier the received value over the known value of every continual
+pilot, scattered pilot and TPS carrier is averaged over the measured symbols,
+which gives a point every third carrier after four symbols, and the response
+is interpolated linearly to the data carriers. MER is 10 log10 of the sum of
+|ideal|^2 over the sum of |equalized - ideal|^2 over the data carriers of all
+measured symbols. The images of a carrier land 512, 1024 or 1536 carriers
+away, never on a pilot's own estimate, so the equalizer does not remove them.
+
+On an exact floating-point transmitter (a 10,752-point IFFT at each slot's
+frequency, no quantization or filters) the same receiver reads far above
+60 dB, so the method is not the limit. With an ideal resampler the chain
+reads 45.2 to 46.1 dB, held by the IFFT's rounding (about 48 dB alone) and
+leakage between neighbouring slots through the filter bank (about 48.5 dB
+alone), so the 98-tap filter costs about 1.2 dB of MER.
 
 Floorplan
 ---------
@@ -1010,7 +1302,9 @@ partition chains of length Lp and five top chains of length Lt, the mean is
 (16 Lp + 5 Lt) / 21. The partition's 1,677 scanned flops give Lp = 419 and
 the top's 2,130 (at ``FB_TAPS`` = 3) give Lt = 426, so the mean is 421 and
 every chain lies within 2% of it. Six top chains of 355 would be 12% under
-the mean, and four of 533 would be 21% over it.
+the mean, and four of 533 would be 21% over it. Release 1.2's resampler
+brings the partition to 1,796 scanned flops (Lp = 449), and the mean to 443.5,
+with the top's chains 3.9% under it.
 
 Hold buffers stay under 10% of the cell area at each level.
 

@@ -102,8 +102,9 @@ handoff-check:
 
 # WHOLE SIGN-OFF
 # Every level is built from the checkout to GDS, signed off whole, released and checked by the project's own
-# scripts on the final layouts. It takes hours and stays out of CI. A failed step does not stop the next ones,
-# except that nothing is judged without a finished build. The whole runs sign off the full-load window. The
+# scripts on the final layouts, first release 1.1's frozen design and then release 1.2's ECO on it (flow/eco.mk).
+# It takes hours and stays out of CI. A failed step does not stop the next ones, except that nothing is judged
+# without a finished build. The whole runs sign off the full-load window. The
 # partition's all-macro MBIST window is a whole run of its own under the name dorado_chan-mbist, so that its record
 # holds that window's figures, and the top's MBIST window, a run of the power and ir checks, takes the partition's
 # power from its report. The top takes a partition's power only from a run that read the partition's GDS, which a
@@ -160,6 +161,7 @@ signoff:
 	@$(MAKE) --no-print-directory signoff-gate & gate=$$!; \
 	$(MAKE) --no-print-directory signoff-chan-release & release=$$!; \
 	$(MAKE) --no-print-directory signoff-exc-runs; wait $$gate $$release
+	@$(MAKE) --no-print-directory signoff-eco
 	@echo; echo "make signoff at $$(cat $(SIGNOFF_LOGS)/commit), logs in $(SIGNOFF_LOGS)"; \
 	while read -r step word last; do printf "%-12s %-8s %s\n" "$$step" "$$word" "$$last"; done < $(SIGNOFF_LOGS)/summary; \
 	! grep -qvE '^\S+ pass' $(SIGNOFF_LOGS)/summary

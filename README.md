@@ -107,6 +107,33 @@ so13, is recorded in `runs/clock_trees_1.rst` to `runs/clock_trees_4.rst`
 and `runs/signoff_5.rst`; the plan and targets are in the plan document
 (Dorado-EXC plan, Clock tree).
 
+### Work toward release 1.2
+
+Release 1.2 replaces the partition's 7:4 resampler filter as an ECO on
+release 1.1 (Dorado-EXC plan, Resampler of release 1.2). The frozen sources
+stay as they are, so `make` still builds release 1.1, and the ECO's RTL,
+model, table generator and the resampler's own bench are the patch
+`eco/resampler.patch`, which `make eco-src` applies to a copy in
+`build/eco/src`. The new filter has 98 taps (14 a phase) on five multiplier
+lanes sized to their taps.
+
+| figure (release 1.2 target) | release 1.1 | ECO so far | where |
+|---|---|---|---|
+| resampler images, at least 50 dB down | 22.38 dB | 51.27 dB | `make eco-filter` |
+| passband ripple, at most 0.2 dB | 2.375 dB | 0.179 dB | `make eco-filter` |
+| MER at full load, each channel at least 40 dB | 37.74 to 37.87 dB | 44.13 to 44.86 dB (model) | `make eco-filter` |
+| locked bench on the ECO's RTL | passes | partition 15 of 15, top 16 of 16, 48.004 MS/s | `make eco-bench` |
+| the resampler's own bench | | 7 of 7 cases, 6 planted faults caught | `make eco-unit` |
+| mutants, coverage on the ECO's RTL | pass | pass at both levels, lines and branches over 99.5% | `make eco-mutants eco-coverage` |
+
+The layout ECO on the partition (`flow/resampler_eco.mk`) is not finished:
+its first routed trials run over the 54% utilization ceiling or miss setup
+after extraction, and the top, the ECO's sign-off runs and the release run
+are still to come (`runs/resampler_1.rst`, `runs/resampler_eco_1.rst`). The
+findings on release 1.1 that this work asked for are in
+`runs/ir_drop_1.rst` (the partition's IR drop) and `runs/clock_slew_1.rst`
+(its worst clock slew).
+
 ## RTL freeze
 
 The RTL is frozen at commit a299ff2. Since then an RTL change needs a
@@ -142,7 +169,7 @@ need ImageMagick.
 
 | command | what it does |
 |---|---|
-| `make check` | the CI test: bench, mutants and coverage at both levels, the planted faults, the partition flow through global placement, early sign-off and the floorplan check |
+| `make check eco-check-function` | the CI test: bench, mutants and coverage at both levels, the planted faults, the partition flow through global placement, early sign-off and the floorplan check, then the same function checks on release 1.2's ECO |
 | `make bench` | `signoff run --only lock,design,bench` on both levels |
 | `make mutants` | the mutant check of the top bench |
 | `make tables cases` | regenerate the RTL tables and the bench vectors from the model |
@@ -161,4 +188,9 @@ need ImageMagick.
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and an SDC per mode and corner for both levels in `build/handoff`, then `make handoff-check` |
 | `make handoff-check` | times the hand-off set alone in plain `sta`, setup at slow and hold at fast in every mode, against the whole runs' worst slacks |
 | `make drc-extra` | the top's DRC with the deck's extra rule sets, alone, with its own output folder |
-| `make signoff` | every level from the checkout to GDS, the whole and release `signoff run` of both, the MBIST windows, the project's own scripts and the hand-off views; it exits 0 only when every step passes, takes hours and does not run in CI |
+| `make signoff` | every level from the checkout to GDS, the whole and release `signoff run` of both, the MBIST windows, the project's own scripts and the hand-off views, then the same for release 1.2's ECO; it exits 0 only when every step passes, takes hours and does not run in CI |
+| `make release-run` | `make signoff`, with its exit status written to `build/signoff/make_status` |
+| `make eco-src` | the copy of the sources with the ECO's patch in `build/eco/src`, and the vectors that its model writes |
+| `make eco-check-function` | the ECO's bench, the resampler's own bench, the filter and MER checks (and their failure on release 1.1's tables), mutants and coverage, in CI |
+| `make eco-layout` | release 1.2's partition and top from release 1.1's final databases, in the copy's build folder |
+| `make gds-check` | release 1.1's GDS of both levels rebuilt exactly, against `eco/frozen_gds.sha256` |
