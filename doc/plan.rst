@@ -773,21 +773,22 @@ Pipeline and history
 ~~~~~~~~~~~~~~~~~~~~
 
 - Output m is issued in the six cycles from three cycles after strobe m.
-  Tap 0, the newest sample x[r], goes in the last cycle, eight cycles after
-  the strobe. Samples arrive between 6 cycles before and 4 cycles after the
-  strobe of the first output that takes them as x[r], so x[r] has been in the
-  queue for at least three cycles when it is read.
-- Each lane selects its sample from a fixed entry in each cycle and its
-  coefficient from a table over (cycle, phase), and registers its product.
-  The next cycle adds the three alternating lanes' products and sends the
-  sum to I after an even cycle and to Q after an odd one, while lanes 3 and 4
-  go to I and Q directly. The accumulators restart from the rounding
-  constant after each output, and the saturated result waits in a register
-  for strobe m + 2, as before.
+  In each issue cycle every lane fetches its coefficient from a table over
+  (cycle, phase) into a register, and in the next cycle it selects its
+  sample from a fixed entry and multiplies, so the tables stay off the
+  multipliers' cycle. Tap 0, the newest sample x[r], is multiplied last,
+  nine cycles after the strobe. Samples arrive between 6 cycles before and
+  4 cycles after the strobe of the first output that takes them as x[r], so
+  x[r] has been in the queue for at least four cycles when it is read.
+- Each lane registers its product. The next cycle adds the three
+  alternating lanes' products and sends the sum to I after an even cycle and
+  to Q after an odd one, while lanes 3 and 4 go to I and Q directly. The
+  accumulators restart from the rounding constant after each output, and the
+  saturated result waits in a register for strobe m + 2, as before.
 - Arriving samples wait in a two-entry queue. Its head is x[r], tap 0 of the
   output being issued. When r advances (after an output whose phase is 3 or
   more), the head moves into a 13-entry shift register that holds x[r - 1] to
-  x[r - 13]. The shift register has a clock gate (``sg13g2_slgcp_1``, opened
+  x[r - 13], at the end of the last multiply cycle. The shift register has a clock gate (``sg13g2_slgcp_1``, opened
   in test mode), so it needs no hold path in front of its flops. x[r + 1] can
   arrive up to 8 cycles before the last output that takes x[r] as its newest
   sample has been issued, which is why the queue has two entries. It never
@@ -811,8 +812,9 @@ samples later than in release 1.1, which the model's y[m] already holds.
 Cost and placement
 ~~~~~~~~~~~~~~~~~~
 
-A synthesis of the resampler alone (yosys with the flow's area script, Booth
-multipliers, before scan) gives these estimates.
+The flow's own synthesis of the partition (hierarchy kept, area script, and
+for the ECO Booth multipliers) gives these figures for the resampler, before
+scan.
 
 .. list-table::
    :header-rows: 1
@@ -822,23 +824,23 @@ multipliers, before scan) gives these estimates.
      - release 1.2
    * - flip-flops
      - 623
-     - 742
+     - 791 (of them 46 coefficient registers)
    * - area at synthesis, without ABC's buffers (um2)
-     - 81,000
-     - 93,800
+     - 83,657
+     - 97,025
 
-Scan adds 14.5 um2 a flop. Release 1.1's resampler grew from its scanned
-synthesis to 95,100 um2 at its final database, by 5.7%. The same growth gives
-about 110,600 um2 for the new one, 15,500 um2 more. The rows of the partition
-hold 610,858 um2 and release 1.1's final database has 310,685 um2 of cells
-(50.9%), so the estimate comes to 53.4%, against the ceiling of 54%
-(329,863 um2). The clock tree is not in that figure. The 742 new flops need
-93 leaves of 8 at most, and 50 leaves of release 1.1 fed the old resampler
-alone. Those leaves are kept and take the new flops, the history's under the
-clock gate, so that the tree adds only the leaves beyond them (about 43
-``sg13g2_buf_8``, 1,000 um2, which brings the estimate to 53.6%). The target
-holds at the final database, after the tree and all repair, and that is where
-it is judged.
+Without Booth multipliers the new resampler takes 104,629 um2, which the
+budget cannot carry. Scan adds 14.5 um2 a flop. Release 1.1's resampler grew
+from its scanned synthesis to 95,100 um2 at its final database, by 2.6%. The
+same growth gives about 111,300 um2 for the new one, 16,200 um2 more. The rows
+of the partition hold 610,858 um2 and release 1.1's final database has
+310,685 um2 of cells (50.9%), so the estimate comes to 53.5%, against the
+ceiling of 54% (329,863 um2). The new flops also need clock leaves, and
+scan-enable and reset buffers. The ECO hangs them first on the places that
+the old flops leave on those trees, so that the trees add only the buffers
+beyond them. The target holds at the final database, after the tree and all
+repair, and that is where it is judged. The layout trials are in the record
+of the resampler ECO.
 
 The old resampler's cells sit in the east half of the band between the bank
 sets, between x = 900 and 1500 um and y = 430 and 850 um. The new cells are
@@ -850,8 +852,8 @@ Scan and clock
 ~~~~~~~~~~~~~~
 
 The new flops become scan flops and are spliced into the partition's four
-chains in placement order. The partition then has 1,796 scan flops, chains
-of 449, and the die's 21 chains stay within 10% of their mean. The history's
+chains in placement order. The partition then has 1,845 scan flops, chains
+of about 461, and the die's 21 chains stay within 10% of their mean. The history's
 clock gate passes its clock through, as the IFFT's does, so its flops share
 the partition's clock root and the chains need no lockup latch there. Its
 tree is balanced to the partition's mean register latency (1.730 ns at slow
@@ -1303,8 +1305,8 @@ partition chains of length Lp and five top chains of length Lt, the mean is
 the top's 2,130 (at ``FB_TAPS`` = 3) give Lt = 426, so the mean is 421 and
 every chain lies within 2% of it. Six top chains of 355 would be 12% under
 the mean, and four of 533 would be 21% over it. Release 1.2's resampler
-brings the partition to 1,796 scanned flops (Lp = 449), and the mean to 443.5,
-with the top's chains 3.9% under it.
+brings the partition to 1,845 scanned flops (Lp = 461), and the mean to 452.7,
+with the top's chains 5.9% under it.
 
 Hold buffers stay under 10% of the cell area at each level.
 

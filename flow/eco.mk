@@ -89,8 +89,10 @@ eco-start: eco-src
 	cp $(EXC_ROUTED)/1_2_yosys.v $(ECO_START)/dorado_exc.v
 
 # The partition: the resampler swapped on release 1.1's final database, then its views, one corner a session.
+# flow/resampler_eco.mk is read only in the copy, where its final database takes the frozen flow's place.
 eco-chan: eco-start
-	$(ECO_MAKE) rs-eco RS_ECO_INPUT=$(CHAN_FINAL) RS_ECO_BASE_SYNTH=$(CHAN_ROUTED)/1_2_yosys.v
+	$(ECO_MAKE) -f Makefile -f flow/resampler_eco.mk rs-eco RS_ECO_INPUT=$(CHAN_FINAL) \
+	  RS_ECO_BASE_SYNTH=$(CHAN_ROUTED)/1_2_yosys.v
 
 # The top: release 1.1's final database is kept whole, and its GDS is merged again with the partition's new one.
 # Its whole sign-off run, with the partition's new views, judges whether it needs more.

@@ -578,6 +578,83 @@ only, without macros or partitions.
      - 0.311 partition, 0.361 top
      - 23,705 partition, 23,088 top
      - ``signoff_5.rst``
+   * - chan-101r
+     - 100331e
+     - release 1.0.1's partition rebuilt to its final database, with sign-off's power and ir checks, for the IR-drop comparison
+     - 0.055 (the ECO's check)
+     - not run
+     - not run
+     - 0
+     - not run
+     - not counted
+     - not counted
+     - ``ir_drop_1.rst``
+   * - chan-eco-1
+     - cc34339+
+     - the resampler ECO at 15 taps a phase, plain multipliers, to its final database
+     - -0.845 (our extraction)
+     - not kept
+     - not kept
+     - 0
+     - not kept
+     - not kept
+     - not counted
+     - ``resampler_eco_1.rst``
+   * - chan-eco-2
+     - cc34339+
+     - the resampler ECO at 14 taps a phase, plain multipliers, to GDS and views
+     - 0.368 (our extraction)
+     - 0
+     - 0.009 (fast)
+     - 0
+     - 0
+     - 0.339 (55.49%)
+     - not counted
+     - ``resampler_eco_1.rst``
+   * - chan-eco-3
+     - cc34339+
+     - revision 2 with Booth multipliers, to global route
+     - -0.723 (global route)
+     - -13.633
+     - 0.035 (fast)
+     - 0
+     - n/a
+     - 0.331 (54.13%)
+     - not counted
+     - ``resampler_eco_1.rst``
+   * - chan-eco-4
+     - 069d3b6+
+     - revision 3, to global route
+     - -1.180 (global route)
+     - -15.428
+     - not kept
+     - 0
+     - n/a
+     - 0.341 (55.86%)
+     - not counted
+     - ``resampler_eco_1.rst``
+   * - chan-eco-5
+     - 069d3b6+
+     - revision 4 with the clock leads, to global route
+     - -0.592 (global route)
+     - -10.352
+     - -0.003 (fast, global route)
+     - 0
+     - n/a
+     - 0.330 (53.97%)
+     - not counted
+     - ``resampler_eco_1.rst``
+   * - chan-eco-6
+     - 069d3b6+
+     - revision 4, clock leads, reuse of the scan-enable and reset trees, to GDS and views; a whole sign-off run of the ECO's configuration fails frozen, electrical and slack
+     - -1.192 (sign-off)
+     - -20.7
+     - see record
+     - 0
+     - 0
+     - 0.329 (53.94%)
+     - not counted
+     - ``resampler_eco_1.rst``
 
 The sizing-exc row gives the first setting, ``FB_TAPS`` = 4, and the
 sizing-exc-flow row the final one, ``FB_TAPS`` = 3. The hold of
@@ -597,3 +674,4 @@ exc-route-9 come from sign-off runs of the timing group alone. Those of the tria
 chan-route-5a come from the flow's or the ECO's own timing, as marked.
 Those of chan-route-12 come from a whole sign-off run that was not recorded, and those of exc-route-12t from our own session on its routed database with the ECO's extraction.
 Those of so9 to so11 come from the whole sign-off runs of ``make signoff``, whose figures were not committed to ``signoff.csv`` since no run is a release; their cell counts leave out fill, decap, tap and antenna diode cells. Those of so13, the run of release 1.1, come from its whole sign-off runs, and its figures are those of ``signoff.csv``; its cell counts are counted as so11's.
+Those of chan-101r come from its ECO's check round and sign-off's power and ir checks. Those of chan-eco-1 to chan-eco-5 come from the ECO's own timing sessions (on the global-route estimate, or on our extraction where marked), and those of chan-eco-6 from the whole sign-off run of ``signoff/dorado_chan_eco.toml`` on its final database; area is the floorplan check's cell area, with the utilization in brackets.

@@ -125,6 +125,8 @@ Benches
        - all seven
      * - queue head taken from the second entry at every advance
        - all seven
+     * - coefficient register never loaded
+       - all seven
 
 Mutants
 -------
@@ -143,35 +145,62 @@ Coverage
 ``make eco-coverage`` passes at both levels: lines and branches 99.75% and
 99.75% on the partition, 99.56% and 99.54% on the top (bars 90%).
 
-Synthesis estimate
-------------------
+RTL revisions
+-------------
 
-The resampler alone through yosys with the flow's area script and Booth
-multipliers, before scan, and OpenSTA at slow without wires:
+The RTL went through four revisions before the layout trials settled it. The
+benches above were run on the last, and the first three are kept here for
+their figures. Areas are the flow's own synthesis of the partition (hierarchy
+kept, area script), for the resampler without ABC's buffers and before scan.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - release 1.1
-     - release 1.2, 14 taps a phase
-   * - flip-flops
+   * - revision
+     - change
+     - flops
+     - area (um2)
+     - why it went
+   * - release 1.1
+     - 42 taps, one tap a cycle
      - 623
-     - 742
-   * - area without ABC's buffers (um2)
-     - 81,000
-     - 93,800
-   * - worst path at slow, no wires
+     - 83,657
      -
-     - 7.08 ns of 9.418 ns (period less uncertainty and setup)
+   * - 1
+     - 105 taps, products registered
+     - 775
+     - not run in the flow
+     - the review's area finding (E1)
+   * - 2
+     - 98 taps, products registered
+     - 742
+     - 104,629, and 97,016 with Booth multipliers
+     - its worst path runs from the issue counter through the coefficient
+       tables and a multiplier, -0.72 ns on the global-route estimate
+   * - 3
+     - coefficients fetched a cycle ahead, the three alternating lanes added
+       before one register
+     - 741
+     - 104,005 with Booth multipliers
+     - synthesis folds the three products and their sum into one operator,
+       which the Booth mapping does not take, so the lanes lose it
+   * - 4
+     - coefficients fetched a cycle ahead, products registered
+     - 791
+     - 97,025 with Booth multipliers
+     - kept
 
-The worst path runs from the issue counter through a coefficient table and a
-lane's multiplier into its product register. The layout ECO measures the
-real figures.
+Revision 4 adds 46 coefficient registers and a multiply stage a cycle behind
+the issue stage, whose history shift and queue pop follow the last multiply
+cycle. The output still leaves two cycles after strobe m + 2.
 
 Not run here
 ------------
 
 Gate-level simulation, equivalence and every layout check wait for the
-layout ECO. The resampler's bench holds ``test_mode`` at 0, so the history's
+layout ECO. The locked bench, mutants and coverage above were run on
+revision 2 (``make eco-bench``, ``eco-mutants``, ``eco-coverage`` at the
+commit that added this record); on revision 4 the partition's locked bench
+passes 15 of 15 and the resampler's bench and its seven planted faults were
+run again, and CI runs the rest. The resampler's bench holds ``test_mode`` at 0, so the history's
 clock gate in test mode is covered only by the scan checks on the layout.

@@ -14,7 +14,7 @@ power_window = "load"
 # The synthesis is release 1.1's with the patched resampler's modules in place of the old one, against which
 # equiv proves the ECO's final netlist; rtl compares that netlist with the patched RTL itself.
 [files]
-synth = "build/chan/1_2_yosys.v"
+synth = "build/flow/resampler_eco/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/dorado_chan/eco/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/dorado_chan/eco/6_final.gds"
 

@@ -6,7 +6,7 @@ name = "dorado_exc_eco"
 
 [vars]
 chan = "build/flow/results/ihp-sg13g2/dorado_chan/eco"
-chan_report = "build/signoff/dorado_chan_eco/report.json"
+chan_report = "build/signoff/dorado_chan/report.json"
 power_run = "workload"
 power_mode = "func"
 power_window = "load"

@@ -125,14 +125,29 @@ lanes sized to their taps.
 | locked bench on the ECO's RTL | passes | partition 15 of 15, top 16 of 16, 48.004 MS/s | `make eco-bench` |
 | the resampler's own bench | | 7 of 7 cases, 6 planted faults caught | `make eco-unit` |
 | mutants, coverage on the ECO's RTL | pass | pass at both levels, lines and branches over 99.5% | `make eco-mutants eco-coverage` |
+| partition utilization at the final database, 52% within 2 points | 50.9% | 53.94% (chan-eco-6) | own floorplan check |
+| partition setup, func and mbist at slow, at least +0.15 ns | +0.345 ns | -1.192 ns (chan-eco-6) | signoff slack |
 
-The layout ECO on the partition (`flow/resampler_eco.mk`) is not finished:
-its first routed trials run over the 54% utilization ceiling or miss setup
-after extraction, and the top, the ECO's sign-off runs and the release run
-are still to come (`runs/resampler_1.rst`, `runs/resampler_eco_1.rst`). The
-findings on release 1.1 that this work asked for are in
-`runs/ir_drop_1.rst` (the partition's IR drop) and `runs/clock_slew_1.rst`
-(its worst clock slew).
+The layout ECO on the partition (`flow/resampler_eco.mk`, `make eco-layout`)
+runs from release 1.1's final database to GDS and views. Its best trial,
+chan-eco-6, ends at 53.94% utilization (394 um2 under the ceiling) and
+passes the floorplan and scan check (four chains within 9.8% of their mean,
+all 1,845 flops on a chain). A whole sign-off run of
+`signoff/dorado_chan_eco.toml` on it passes equivalence against the spliced
+synthesis, the RTL comparison, the locked bench and gate simulation, LVS,
+power and IR drop, and fails three checks: setup in func and mbist at slow
+(-1.192 ns, because release 1.1's ECO rounds moved the lanes' select
+counter back from its early clock net to a leaf), `frozen` placement (128
+cells of release 1.1 removed or moved, which the except list does not name)
+and a port buffer at `scan_in[2]`. The top with chan-eco-6's views, its
+database unchanged and its GDS merged again, passes slack (+0.187 ns setup,
++0.064 ns hold), clocks and electrical. The top's whole runs, the ECO's own
+checks and the release run are still to come (`runs/resampler_1.rst`,
+`runs/resampler_eco_1.rst`). The findings on release 1.1 that this work
+asked for are in `runs/ir_drop_1.rst` (the partition's IR drop) and
+`runs/clock_slew_1.rst` (its worst clock slew).
+
+![Partition after the resampler ECO (chan-eco-6): the new cells in green in the east half of the band between the bank sets](runs/dorado_chan_eco_route.png)
 
 ## RTL freeze
 
