@@ -180,6 +180,9 @@ $(RS_ECO_OUT)/7_7_route.odb: $(RS_ECO_OUT)/7_6_grt.odb $(RS_ECO_SCRIPTS)/rs_eco_
 # Release 1.1's ECO rounds on the routed result, as the partition's own ECO runs them, then the report and GDS of
 # the ORFS variant that holds the result.
 RS_ECO_ROUTED = $(RS_ECO_OUT)/routed
+# Without the rounds' clock fix, which moves register clock pins from branch nets to leaves and so undid the
+# select counter's lead: sign-off setup -0.378 ns against -1.192 ns with it, on chan-eco-6.
+RS_ECO_FIXES ?= latch design setup hold
 
 rs-eco-final: $(RS_ECO_RESULTS)/6_final.gds
 
@@ -187,7 +190,7 @@ $(RS_ECO_RESULTS)/6_final.gds: $(RS_ECO_OUT)/7_7_route.odb $(addprefix flow/scri
 	mkdir -p $(RS_ECO_ROUTED)
 	cp $< $(RS_ECO_ROUTED)/6_final.odb
 	cp $(RS_ECO_INPUT)/6_final.sdc $(RS_ECO_ROUTED)/6_final.sdc
-	$(call eco_stage,$(RS_ECO_ROUTED),$(RS_ECO_RESULTS),dorado_chan,$(CHECK_LIBS),$(FAST_LIBS),Metal5,flow/scripts/chan_layers_route.tcl,clock latch design setup hold,electrical)
+	$(call eco_stage,$(RS_ECO_ROUTED),$(RS_ECO_RESULTS),dorado_chan,$(CHECK_LIBS),$(FAST_LIBS),Metal5,flow/scripts/chan_layers_route.tcl,$(RS_ECO_FIXES),electrical)
 	$(RS_ECO_FLOW) do-6_report do-gds
 
 # TIMING VIEWS

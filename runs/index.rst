@@ -655,6 +655,17 @@ only, without macros or partitions.
      - 0.329 (53.94%)
      - not counted
      - ``resampler_eco_1.rst``
+   * - chan-eco-6b
+     - 24fd6ce+
+     - chan-eco-6's final stage again, without the clock fix of release 1.1's ECO rounds; sign-off's slack, electrical and clocks checks
+     - -0.378 (sign-off)
+     - -1.797
+     - 0.064
+     - 0
+     - not run
+     - not counted
+     - not counted
+     - ``resampler_eco_1.rst``
 
 The sizing-exc row gives the first setting, ``FB_TAPS`` = 4, and the
 sizing-exc-flow row the final one, ``FB_TAPS`` = 3. The hold of

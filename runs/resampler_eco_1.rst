@@ -201,6 +201,34 @@ routing, crossings, clocks, power and IR drop passed. The failures:
      -
      - 2,155 / 1,556 / 4,614 / 5,280
 
+To test that cause we ran chan-eco-6's final stage again without the
+``clock`` fix of release 1.1's rounds (so its three counter registers stay
+on ``clknet_1_0_0_clk_regs``, at 0.959 ns), and ran sign-off's slack,
+electrical and clocks checks on the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - final stage
+     - ECO check, flow SDC
+     - sign-off setup, func slow
+     - endpoints
+   * - release 1.1's rounds whole
+     - +0.262 ns
+     - -1.192 ns
+     - 38
+   * - without the ``clock`` fix
+     - +0.261 ns
+     - -0.378 ns
+     - 10
+
+The worst path keeps its weak cells: four ``sg13g2_buf_1`` on the counter's
+fanout (1.8 ns) and the ``sg13g2_nand4_1`` of a sample select driving 115 fF
+at a 2.06 ns slew (1.78 ns), which the ECO's repair at placement estimates
+did not see. The ECO's check and sign-off still differ by 0.64 ns on it with
+the same clocks, and both read the 5% derate from the partition's
+constraints, so the cause of the gap is open. Clocks pass in both.
+
 The top with chan-eco-6's views, its database release 1.1's and its GDS
 merged again with the new partition's (``make eco-exc``'s step), passes
 slack (+0.187 ns setup at slow, +0.064 ns hold), clocks and electrical in a

@@ -126,7 +126,7 @@ lanes sized to their taps.
 | the resampler's own bench | | 7 of 7 cases, 6 planted faults caught | `make eco-unit` |
 | mutants, coverage on the ECO's RTL | pass | pass at both levels, lines and branches over 99.5% | `make eco-mutants eco-coverage` |
 | partition utilization at the final database, 52% within 2 points | 50.9% | 53.94% (chan-eco-6) | own floorplan check |
-| partition setup, func and mbist at slow, at least +0.15 ns | +0.345 ns | -1.192 ns (chan-eco-6) | signoff slack |
+| partition setup, func and mbist at slow, at least +0.15 ns | +0.345 ns | -0.378 ns (chan-eco-6, final stage without the clock fix) | signoff slack |
 
 The layout ECO on the partition (`flow/resampler_eco.mk`, `make eco-layout`)
 runs from release 1.1's final database to GDS and views. Its best trial,
@@ -137,7 +137,8 @@ all 1,845 flops on a chain). A whole sign-off run of
 synthesis, the RTL comparison, the locked bench and gate simulation, LVS,
 power and IR drop, and fails three checks: setup in func and mbist at slow
 (-1.192 ns, because release 1.1's ECO rounds moved the lanes' select
-counter back from its early clock net to a leaf), `frozen` placement (128
+counter back from its early clock net to a leaf; -0.378 ns without that
+fix of the rounds, which is now the ECO's setting), `frozen` placement (128
 cells of release 1.1 removed or moved, which the except list does not name)
 and a port buffer at `scan_in[2]`. The top with chan-eco-6's views, its
 database unchanged and its GDS merged again, passes slack (+0.187 ns setup,
