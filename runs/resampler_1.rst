@@ -198,9 +198,10 @@ Not run here
 ------------
 
 Gate-level simulation, equivalence and every layout check wait for the
-layout ECO. The locked bench, mutants and coverage above were run on
-revision 2 (``make eco-bench``, ``eco-mutants``, ``eco-coverage`` at the
-commit that added this record); on revision 4 the partition's locked bench
-passes 15 of 15 and the resampler's bench and its seven planted faults were
-run again, and CI runs the rest. The resampler's bench holds ``test_mode`` at 0, so the history's
+layout ECO. The locked bench, mutants and coverage above were first run on
+revision 2 and then again on revision 4 (``make eco-bench eco-mutants
+eco-coverage`` on the patch that 24fd6ce carries): the bench passes 16 of 16 and 15
+of 15, mutants pass with the same nine survivors, and coverage reads 99.76%
+and 99.75% on the partition, 99.56% and 99.55% on the top. The resampler's
+bench and its seven planted faults were run on revision 4. The resampler's bench holds ``test_mode`` at 0, so the history's
 clock gate in test mode is covered only by the scan checks on the layout.
