@@ -856,8 +856,11 @@ chains in placement order. The partition then has 1,845 scan flops, chains
 of about 461, and the die's 21 chains stay within 10% of their mean. The history's
 clock gate passes its clock through, as the IFFT's does, so its flops share
 the partition's clock root and the chains need no lockup latch there. Its
-tree is balanced to the partition's mean register latency (1.730 ns at slow
-in release 1.1), and hold repair covers the shift paths as in the IFFT.
+tree is aimed 0.3 ns ahead of the partition's mean register latency (1.730 ns
+at slow in release 1.1), and the multiply stage's counter, whose sample
+selects fan out to every lane, 0.9 ns ahead, which the multipliers' paths
+need. Hold repair covers the shift paths, as in the IFFT, and their short
+paths.
 
 MER measurement
 ~~~~~~~~~~~~~~~
