@@ -227,7 +227,23 @@ fanout (1.8 ns) and the ``sg13g2_nand4_1`` of a sample select driving 115 fF
 at a 2.06 ns slew (1.78 ns), which the ECO's repair at placement estimates
 did not see. The ECO's check and sign-off still differ by 0.64 ns on it with
 the same clocks, and both read the 5% derate from the partition's
-constraints, so the cause of the gap is open. Clocks pass in both.
+constraints. Clocks pass in both.
+
+A session of our own on chan-eco-6b's final database shows where the gap
+comes from. Its SPEF (the ECO check's own extraction, identical to
+sign-off's) gives the select's net ``u_resampler/_00833_`` 99 fF of wire,
+but reading it into the database prints 2,002 warnings of the kind::
+
+    [WARNING STA-1650] ... net u_resampler/_00517_ not found.
+
+although the database holds those nets under those names. The swap creates
+the new module's cells and nets flat, with the hierarchy's names, after
+removing the old module's hierarchy entry, and OpenSTA then looks such a
+name up as a path through an instance ``u_resampler`` that no longer
+exists. About 2,000 of the new module's nets are therefore timed without
+their wires in every ECO session that reads a SPEF: the repair rounds and
+the check. Sign-off reads the layout its own way and sees them. The ECO's
+sessions must find those nets before their figures mean anything.
 
 The top with chan-eco-6's views, its database release 1.1's and its GDS
 merged again with the new partition's (``make eco-exc``'s step), passes
