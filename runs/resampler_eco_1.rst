@@ -230,9 +230,11 @@ the same clocks, and both read the 5% derate from the partition's
 constraints. Clocks pass in both.
 
 A session of our own on chan-eco-6b's final database shows where the gap
-comes from. Its SPEF (the ECO check's own extraction, identical to
-sign-off's) gives the select's net ``u_resampler/_00833_`` 99 fF of wire,
-but reading it into the database prints 2,002 warnings of the kind::
+comes from. The ECO check's own extraction has the same parasitics as
+sign-off's, net for net, and gives the select's net ``u_resampler/_00833_``
+99 fF of wire. The two files differ in their name maps and hierarchy
+divider (``/`` in the ECO's, ``|`` in sign-off's). Reading sign-off's into
+the database prints 2,002 warnings of the kind::
 
     [WARNING STA-1650] ... net u_resampler/_00517_ not found.
 
