@@ -244,7 +244,8 @@ removing the old module's hierarchy entry, and OpenSTA then looks such a
 name up as a path through an instance ``u_resampler`` that no longer
 exists. About 2,000 of the new module's nets are therefore timed without
 their wires in every ECO session that reads a SPEF: the repair rounds and
-the check. Sign-off reads the layout its own way and sees them. The ECO's
+the check, whose sessions in chan-eco-6b's final stage print the same
+warning 5,005 times on the ECO's own extraction. Sign-off reads the layout its own way and sees them. The ECO's
 sessions must find those nets before their figures mean anything.
 
 The top with chan-eco-6's views, its database release 1.1's and its GDS
