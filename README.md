@@ -138,7 +138,9 @@ synthesis, the RTL comparison, the locked bench and gate simulation, LVS,
 power and IR drop, and fails three checks: setup in func and mbist at slow
 (-1.192 ns, because release 1.1's ECO rounds moved the lanes' select
 counter back from its early clock net to a leaf; -0.378 ns without that
-fix of the rounds, which is now the ECO's setting), `frozen` placement (128
+fix of the rounds, which is now the ECO's setting; the ECO's own timing
+sessions time about 2,000 of the new nets without their parasitics, which
+is why its repair did not see the miss), `frozen` placement (128
 cells of release 1.1 removed or moved, which the except list does not name)
 and a port buffer at `scan_in[2]`. The top with chan-eco-6's views, its
 database unchanged and its GDS merged again, passes slack (+0.187 ns setup,
