@@ -111,7 +111,14 @@ rs-eco-clock: $(RS_ECO_OUT)/7_4_clock.odb
 # The history's clock gate goes 0.3 ns ahead of the registers' mean, and the lanes' sample-select counter 0.9 ns
 # ahead, which took the worst multiplier path's placement slack from +0.17 to +0.19 ns and its global-route
 # estimate from -0.72 to -0.55 ns in trials; their hold paths to the multipliers are repaired.
-RS_ECO_CLOCK_LEADS = ECO_GATE_LEAD=0.3 ECO_EARLY_REGS='u_resampler/multiply_cycle*' ECO_EARLY_LEAD=0.9
+# The lanes' product registers and the accumulators are clocked 0.5 ns after the mean, and the result 0.8 ns, so
+# that the multipliers' cycle gets the time that the accumulation does not need (record Resampler ECO on the
+# partition, second round). The tree builder builds the gated history tree of sg13g2_buf_4: with the late groups
+# still under it as well, that took 628 um2 off its sg13g2_buf_8 trees (chan-eco-7f against chan-eco-7e).
+RS_ECO_LATE_GROUPS ?= u_resampler/g_lane*lane_product*,u_resampler/accumulator* 0.5 u_resampler/result* 0.8
+RS_ECO_TREE_BUF_LIST ?= sg13g2_buf_4
+RS_ECO_CLOCK_LEADS = ECO_GATE_LEAD=0.3 ECO_EARLY_REGS='u_resampler/multiply_cycle*' ECO_EARLY_LEAD=0.9 \
+  ECO_LATE_GROUPS='$(RS_ECO_LATE_GROUPS)' ECO_TREE_BUF_LIST='$(RS_ECO_TREE_BUF_LIST)'
 
 $(RS_ECO_OUT)/7_4_clock.odb: $(RS_ECO_OUT)/7_3_scan.odb $(RS_ECO_SCRIPTS)/rs_eco_clock.tcl $(RS_ECO_COMMON)
 	ECO_LIBS="$(CHECK_LIBS)" ECO_ODB=$< ECO_OUT=$@ $(RS_ECO_CLOCK_LEADS) \
@@ -123,8 +130,13 @@ $(RS_ECO_OUT)/7_4_clock.odb: $(RS_ECO_OUT)/7_3_scan.odb $(RS_ECO_SCRIPTS)/rs_eco
 # REPAIR
 # One corner a session: slew, capacitance, fanout, setup and hold at slow, then hold at fast, with the margins of
 # the partition's backend settings.
-RS_ECO_SETUP_MARGIN ?= $(call rs_eco_backend,SETUP_SLACK_MARGIN)
-RS_ECO_REPAIR_SETTINGS = ECO_ORIGINAL=$(RS_ECO_ORIGINAL) ECO_ROOT=$(CURDIR) ECO_SDC=constraints/dorado_chan/flow.sdc \
+# Setup is repaired to 0.5 ns at the placement estimate, against the backend's 0.2 ns: the multipliers' paths read
+# about 0.6 ns worse at the global-route estimate, and came out there at -0.14 ns with 0.3 ns (chan-eco-7g) and
+# -0.09 ns with 0.5 ns (chan-eco-7h), for 51 um2 more.
+RS_ECO_SETUP_MARGIN ?= 0.5
+# The platform's list of cells that the flow does not use holds in the repair too.
+RS_ECO_DONT_USE ?= sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+RS_ECO_REPAIR_SETTINGS = ECO_ORIGINAL=$(RS_ECO_ORIGINAL) ECO_ROOT=$(CURDIR) ECO_SDC=constraints/dorado_chan/flow.sdc ECO_DONT_USE="$(RS_ECO_DONT_USE)" \
   PLATFORM_DIR=$(RS_ECO_PLATFORM) CAP_MARGIN=$(call rs_eco_backend,CAP_MARGIN) SLEW_MARGIN=$(call rs_eco_backend,SLEW_MARGIN) SETUP_SLACK_MARGIN=$(RS_ECO_SETUP_MARGIN) \
   HOLD_SLACK_MARGIN=$(call rs_eco_backend,HOLD_SLACK_MARGIN)
 
@@ -183,14 +195,24 @@ RS_ECO_ROUTED = $(RS_ECO_OUT)/routed
 # Without the rounds' clock fix, which moves register clock pins from branch nets to leaves and so undid the
 # select counter's lead: sign-off setup -0.378 ns against -1.192 ns with it, on chan-eco-6.
 RS_ECO_FIXES ?= latch design setup hold
+# The check rounds also size cells for setup on each extraction, as the top's do: without it chan-eco-7l ended at
+# +0.120 ns, which sign-off read too, against the target of +0.15 ns; with it chan-eco-7m reached +0.274 ns in two
+# rounds, and sign-off read the same.
+RS_ECO_CHECK_FIXES ?= electrical setup
 
 rs-eco-final: $(RS_ECO_RESULTS)/6_final.gds
 
-$(RS_ECO_RESULTS)/6_final.gds: $(RS_ECO_OUT)/7_7_route.odb $(addprefix flow/scripts/,eco_repair.tcl eco_names.tcl corner_spef.tcl)
+# Each session of the rounds runs through rs_eco_rounds.tcl, which holds the start's cells away from the new logic,
+# keeps the start's diodes out of repair_antennas' names and names the ECO's new cells rs_eco_*.
+$(RS_ECO_RESULTS)/6_final.gds: ECO_REPAIR = ECO_ORIGINAL=$(RS_ECO_ORIGINAL) ECO_INSTANCE=u_resampler \
+  openroad -no_init -threads $(BACKEND_THREADS) -exit $(RS_ECO_SCRIPTS)/rs_eco_rounds.tcl
+
+$(RS_ECO_RESULTS)/6_final.gds: $(RS_ECO_OUT)/7_7_route.odb $(addprefix flow/scripts/,eco_repair.tcl eco_names.tcl corner_spef.tcl rs_eco_rounds.tcl rs_eco_names.tcl) $(RS_ECO_COMMON)
 	mkdir -p $(RS_ECO_ROUTED)
-	cp $< $(RS_ECO_ROUTED)/6_final.odb
+	ECO_ODB=$< ECO_OUT=$(RS_ECO_ROUTED)/6_final.odb ECO_ORIGINAL=$(RS_ECO_ORIGINAL) ECO_INSTANCE=u_resampler \
+	  openroad -no_init -threads 1 -exit $(RS_ECO_SCRIPTS)/rs_eco_names.tcl
 	cp $(RS_ECO_INPUT)/6_final.sdc $(RS_ECO_ROUTED)/6_final.sdc
-	$(call eco_stage,$(RS_ECO_ROUTED),$(RS_ECO_RESULTS),dorado_chan,$(CHECK_LIBS),$(FAST_LIBS),Metal5,flow/scripts/chan_layers_route.tcl,$(RS_ECO_FIXES),electrical)
+	$(call eco_stage,$(RS_ECO_ROUTED),$(RS_ECO_RESULTS),dorado_chan,$(CHECK_LIBS),$(FAST_LIBS),Metal5,flow/scripts/chan_layers_route.tcl,$(RS_ECO_FIXES),$(RS_ECO_CHECK_FIXES))
 	$(RS_ECO_FLOW) do-6_report do-gds
 
 # TIMING VIEWS

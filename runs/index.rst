@@ -666,6 +666,94 @@ only, without macros or partitions.
      - not counted
      - not counted
      - ``resampler_eco_1.rst``
+   * - chan-eco-7a
+     - 7dfdad8+
+     - module instance kept, port buffer kept, leaves and early registers on their own leaves; to global route
+     - -0.582 (global route)
+     - -4.723
+     - -0.020 (fast, global route)
+     - 0
+     - n/a
+     - 0.329 (53.90%)
+     - not counted
+     - ``resampler_eco_2.rst``
+   * - chan-eco-7c
+     - 7dfdad8+
+     - late groups under the tree builder, margin 0.2 ns; to global route
+     - -0.421 (global route)
+     - -2.220
+     - 0.036
+     - 0
+     - n/a
+     - 0.331 (54.16%)
+     - not counted
+     - ``resampler_eco_2.rst``
+   * - chan-eco-7g
+     - 7dfdad8+
+     - late groups' trees by location, margin 0.3 ns; to global route
+     - -0.140 (global route)
+     - -0.532
+     - 0.035
+     - 0
+     - n/a
+     - 0.329 (53.94%)
+     - not counted
+     - ``resampler_eco_2.rst``
+   * - chan-eco-7h
+     - 7dfdad8+
+     - as 7g, margin 0.5 ns; to global route
+     - -0.091 (global route)
+     - -0.251
+     - 0.035
+     - 0
+     - n/a
+     - 0.330 (53.95%)
+     - not counted
+     - ``resampler_eco_2.rst``
+   * - chan-eco-7i
+     - 7dfdad8+
+     - 7h to GDS and views; over the utilization ceiling
+     - +0.169 (the ECO's check)
+     - 0
+     - see record
+     - 0
+     - 0
+     - 0.330 (54.03%)
+     - not counted
+     - ``resampler_eco_2.rst``
+   * - chan-eco-7l
+     - 7dfdad8+
+     - 7h with smaller ECO clock cells, to GDS and views; floorplan and scan check passes; whole sign-off run fails goals (and frozen on two unmatched except entries)
+     - 0.120 (sign-off)
+     - 0
+     - 0.059 (fast)
+     - 0
+     - 0
+     - 0.329 (53.94%)
+     - not counted
+     - ``resampler_eco_2.rst``
+   * - chan-eco-7m
+     - 7dfdad8+
+     - chan-eco-7l's final stage with setup sizing in the check rounds; sign-off's slack, goals, electrical, clocks, frozen and equiv checks
+     - 0.274 (sign-off)
+     - 0
+     - 0.059 (fast)
+     - 0
+     - not run
+     - 0.330 (53.94%)
+     - not counted
+     - ``resampler_eco_2.rst``
+   * - chan-eco-7n
+     - 7dfdad8+
+     - chan-eco-7l's clock stage through the repair stage, with the scan-enable split behind the port buffer
+     - 0.248 (placement)
+     - 0
+     - 0.017 (slow, placement)
+     - n/a
+     - n/a
+     - 0.329 (53.86%)
+     - not counted
+     - ``resampler_eco_2.rst``
 
 The sizing-exc row gives the first setting, ``FB_TAPS`` = 4, and the
 sizing-exc-flow row the final one, ``FB_TAPS`` = 3. The hold of
@@ -685,4 +773,4 @@ exc-route-9 come from sign-off runs of the timing group alone. Those of the tria
 chan-route-5a come from the flow's or the ECO's own timing, as marked.
 Those of chan-route-12 come from a whole sign-off run that was not recorded, and those of exc-route-12t from our own session on its routed database with the ECO's extraction.
 Those of so9 to so11 come from the whole sign-off runs of ``make signoff``, whose figures were not committed to ``signoff.csv`` since no run is a release; their cell counts leave out fill, decap, tap and antenna diode cells. Those of so13, the run of release 1.1, come from its whole sign-off runs, and its figures are those of ``signoff.csv``; its cell counts are counted as so11's.
-Those of chan-101r come from its ECO's check round and sign-off's power and ir checks. Those of chan-eco-1 to chan-eco-5 come from the ECO's own timing sessions (on the global-route estimate, or on our extraction where marked), and those of chan-eco-6 from the whole sign-off run of ``signoff/dorado_chan_eco.toml`` on its final database; area is the floorplan check's cell area, with the utilization in brackets.
+Those of chan-101r come from its ECO's check round and sign-off's power and ir checks. Those of chan-eco-1 to chan-eco-5 come from the ECO's own timing sessions (on the global-route estimate, or on our extraction where marked), and those of chan-eco-6 from the whole sign-off run of ``signoff/dorado_chan_eco.toml`` on its final database; area is the floorplan check's cell area, with the utilization in brackets. Those of chan-eco-7a to chan-eco-7h come from the ECO's own timing sessions on the global-route estimate, with the area after the repair stage; those of chan-eco-7i from its final stage's check round, those of chan-eco-7l from the whole sign-off run given in its record, those of chan-eco-7m from a sign-off run of six checks, and those of chan-eco-7n from the repair stage's placement estimate.

@@ -263,3 +263,29 @@ proc unchanged_cells {original_file} {
   close $snapshot
   return $cells
 }
+
+# ECO CELL NAMES
+# Every cell that the start lacks, other than the new module's own and fill, takes the prefix rs_eco_ on the last
+# part of its name (u_bank_b/u_ram1/wire12 becomes u_bank_b/u_ram1/rs_eco_wire12, since OpenSTA finds a name through
+# its module instances), so that the [frozen] exceptions can name the ECO's cells as *rs_eco_*. start is a dict
+# keyed by the start's cell names. A name that matches the regular expression skip counts as new even where the
+# start has it, because the start's own cells of such names are renamed away for the moment (the diodes in the
+# final stage's sessions). Returns the number of cells renamed.
+proc name_eco_cells {start instance {skip ""}} {
+  set renamed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isFiller] || ([dict exists $start $name] && ($skip eq "" || ![regexp $skip $name])) || [string match $instance/* $name] \
+      || [string match *rs_eco_* $name]} {
+      continue
+    }
+    regexp {^((?:(?:[^\\/]|\\.)+/)*)(.*)$} $name -> path base
+    set new_name ${path}rs_eco_$base
+    for {set suffix 1} {[[ord::get_db_block] findInst $new_name] ne "NULL"} {incr suffix} {
+      set new_name ${path}rs_eco_${base}_$suffix
+    }
+    $inst rename $new_name
+    incr renamed
+  }
+  return $renamed
+}

@@ -18,6 +18,10 @@ cd $::env(ECO_ROOT)
 read_sdc $::env(ECO_SDC)
 cd $here
 set_propagated_clock [all_clocks]
+# The platform's cells that the flow does not use, and any that ECO_DONT_USE adds.
+if {[info exists ::env(ECO_DONT_USE)] && $::env(ECO_DONT_USE) ne ""} {
+  set_dont_use [get_lib_cells $::env(ECO_DONT_USE)]
+}
 
 set kept [unchanged_cells $::env(ECO_ORIGINAL)]
 set kept_names {}
@@ -63,8 +67,11 @@ foreach net $changed {
   set centre_y [expr {$sum_y / [llength $new_loads]}]
 
   # A net already at the limit takes the buffer one level down, on the output of its nearest buffer with room.
+  # On a port's net the split buffer goes behind the start's port buffer: on scan_en's port it added the input of
+  # a sg13g2_buf_8 to each partition's pin, and the top's scan-enable driver then broke the slew limit at eight
+  # pins (2.876 ns against 2.507 ns, chan-eco-7l at the top).
   set parent $net
-  if {$kept_loads + 1 > 8} {
+  if {$kept_loads + 1 > 8 || [llength [$net getBTerms]] > 0} {
     set best ""
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]

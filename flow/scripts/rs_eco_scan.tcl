@@ -189,10 +189,37 @@ foreach bit $shared {
 # STITCH
 # Each element takes the chain from the Q of the one before, or from scan_in. A link that stays as it was keeps its
 # buffers and delay cells, and those of a changed link that are left without a load are removed.
+# A chain starts after its port's input buffer (and a hold delay cell there), which the start keeps: in chan-eco-6
+# the history chain was joined to scan_in[2] itself, its buffer input1025 lost its load and went, and sign-off's
+# port buffer check failed there.
+proc port_feed {bit} {
+  set net [[[ord::get_db_block] findBTerm "scan_in\[$bit\]"] getNet]
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      return $net
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set output [$inst findITerm X]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_x"]
+    }
+    set net [$output getNet]
+  }
+}
+
 set relinked 0
 set orphans {}
 dict for {bit members} $chains {
-  set feed [[$block findBTerm "scan_in\[$bit\]"] getNet]
+  set feed [port_feed $bit]
   foreach inst $members {
     set link [expr {[is_scan_flop $inst] ? [$inst findITerm SCD] : [$inst findITerm D]}]
     set current [$link getNet]

@@ -150,13 +150,17 @@ while {1} {
     }
     set nets {}
     set outputs {}
-    set clock 0                    ;# clock cell, or driver of a module input
+    set clock 0                    ;# clock cell, port buffer, or driver of a module input
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} {
         continue
       }
       lappend nets $net
+      # A port's buffer stays for the cells that take its place (scan_in[2]'s input1025 in chan-eco-6).
+      if {[llength [$net getBTerms]] > 0} {
+        set clock 1
+      }
       if {[$iterm isOutputSignal]} {
         lappend outputs $net
       }
@@ -248,48 +252,40 @@ foreach name [dict keys $touched] {
 utl::info FLW 318 [format "Removed %d cells (%.1f um2) and %d nets." [dict size $removed] $removed_area $dropped_nets]
 
 # HIERARCHY
-# The database keeps the old module's hierarchy, and a name under it that the old module lacked (the new gate's
-# u_resampler/u_history_gate/u_gate) was not found when a SPEF was read back. The emptied module goes with it,
-# and the new cells stand in the top module under their full names, as the flops of the scan replace do.
+# The database keeps the partition's module hierarchy, and OpenSTA finds a flat net or cell named
+# u_resampler/<name> through the module instance u_resampler. The emptied module therefore stays and takes the new
+# cells, and a deeper name (the new gate's u_resampler/u_history_gate/u_gate) gets module instances of its own
+# under it. In chan-eco-6 the swap took the module out instead, and every session that read a SPEF afterwards left
+# about 2,000 of the new nets without parasitics (STA-1650, net not found).
 set top_module [$block getTopModule]
 set module_inst [$top_module findModInst $::env(ECO_INSTANCE)]
-if {$module_inst ne "NULL"} {
-  set module [$module_inst getMaster]
-  set module_name [$module getName]
-  if {[llength [$module getInsts]] > 0} {
-    utl::error FLW 325 "[$module getName] still holds [llength [$module getInsts]] cells."
+if {$module_inst eq "NULL"} {
+  utl::error FLW 325 "No module instance $::env(ECO_INSTANCE) in the hierarchy."
+}
+if {[llength [[$module_inst getMaster] getInsts]] > 0} {
+  utl::error FLW 326 "[[$module_inst getMaster] getName] still holds [llength [[$module_inst getMaster] getInsts]] cells."
+}
+proc module_of {name} {
+  global block module_inst
+  set parts [split $name /]
+  set current $module_inst
+  foreach part [lrange $parts 1 end-1] {
+    set module [$current getMaster]
+    set child [$module findModInst $part]
+    if {$child eq "NULL"} {
+      set child_module [odb::dbModule_create $block "rs_eco_[$module getName]_$part"]
+      set child [odb::dbModInst_create $module $child_module $part]
+    }
+    set current $child
   }
-  odb::dbModInst_destroy $module_inst
-  odb::dbModule_destroy $module
-  utl::info FLW 326 "Module $module_name of the old module taken out of the hierarchy."
+  return [$current getMaster]
 }
 
 # DIODE NAMES
-# repair_antennas names its diodes ANTENNA_<count> and crashes in setDiodeLoc when that name is taken, which the
-# gaps left by the removed diodes cause. The diodes of the highest numbers take the free numbers.
-set numbers {}
-foreach inst [$block getInsts] {
-  if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} {
-    dict set numbers $number $inst
-  }
-}
-set count [dict size $numbers]
-set free {}
-for {set number 0} {$number < $count} {incr number} {
-  if {![dict exists $numbers $number]} {
-    lappend free $number
-  }
-}
-set renamed 0
-foreach number [lsort -integer -decreasing [dict keys $numbers]] {
-  if {$number < $count || ![llength $free]} {
-    continue
-  }
-  [dict get $numbers $number] rename ANTENNA_[lindex $free 0]
-  set free [lrange $free 1 end]
-  incr renamed
-}
-utl::info FLW 324 "$count diodes of the start, $renamed renumbered into the gaps."
+# The start's diodes keep their names, so that [frozen] finds them where they were. repair_antennas names its
+# diodes ANTENNA_<count> and crashes when that name is taken, so the ECO's route stage moves the start's diodes
+# out of that name space while it repairs (rs_eco_antennas.tcl), and the final stage does so by a session of its
+# own (rs_eco_names.tcl).
 
 # NEW MODULE
 # Flops become their scan twins with SCE on scan_en, as the floorplan stage's scan replace does. SCD is left for
@@ -335,6 +331,7 @@ foreach {name master_name pins} $rs_cells {
     utl::error FLW 321 "$name is still in the database."
   }
   set inst [odb::dbInst_create $block $master $name]
+  [module_of $name] addInst $inst
   incr added
   set added_area [expr {$added_area + [cell_area $inst]}]
   foreach {pin target} $pins {
@@ -352,6 +349,7 @@ foreach {name master_name pins} $rs_cells {
       }
       const {
         set tie [odb::dbInst_create $block [$db findMaster [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]] ${name}_tie_$pin]
+        [module_of ${name}_tie_$pin] addInst $tie
         set net [odb::dbNet_create $block ${name}_tie_${pin}_net]
         [$tie findITerm [expr {$value ? "L_HI" : "L_LO"}]] connect $net
         incr ties

@@ -125,32 +125,57 @@ lanes sized to their taps.
 | locked bench on the ECO's RTL | passes | partition 15 of 15, top 16 of 16, 48.004 MS/s | `make eco-bench` |
 | the resampler's own bench | | 7 of 7 cases, 6 planted faults caught | `make eco-unit` |
 | mutants, coverage on the ECO's RTL | pass | pass at both levels, lines and branches over 99.5% | `make eco-mutants eco-coverage` |
-| partition utilization at the final database, 52% within 2 points | 50.9% | 53.94% (chan-eco-6) | own floorplan check |
-| partition setup, func and mbist at slow, at least +0.15 ns | +0.345 ns | -0.378 ns (chan-eco-6, final stage without the clock fix) | signoff slack |
+| partition utilization at the final database, 52% within 2 points | 50.9% | 53.94% (chan-eco-7m) | own floorplan check |
+| partition setup, func and mbist at slow, at least +0.15 ns | +0.345 ns | +0.274 ns (chan-eco-7m; +0.120 ns in chan-eco-7l's whole run) | signoff slack, goals |
+| partition `[frozen]`: ports, pins, pin order, outline, placement | | passes (chan-eco-7m, with the except list of 134 cells of release 1.1 that served the old resampler alone) | signoff frozen |
+| partition clock slew, 150 ps | 93.4 ps | 131.3 ps at a product register's leaf (chan-eco-7l, 7m) | signoff clocks |
 
 The layout ECO on the partition (`flow/resampler_eco.mk`, `make eco-layout`)
-runs from release 1.1's final database to GDS and views. Its best trial,
-chan-eco-6, ends at 53.94% utilization (394 um2 under the ceiling) and
-passes the floorplan and scan check (four chains within 9.8% of their mean,
-all 1,845 flops on a chain). A whole sign-off run of
-`signoff/dorado_chan_eco.toml` on it passes equivalence against the spliced
-synthesis, the RTL comparison, the locked bench and gate simulation, LVS,
-power and IR drop, and fails three checks: setup in func and mbist at slow
-(-1.192 ns, because release 1.1's ECO rounds moved the lanes' select
-counter back from its early clock net to a leaf; -0.378 ns without that
-fix of the rounds, which is now the ECO's setting; the ECO's own timing
-sessions time about 2,000 of the new nets without their parasitics, which
-is why its repair did not see the miss), `frozen` placement (128
-cells of release 1.1 removed or moved, which the except list does not name)
-and a port buffer at `scan_in[2]`. The top with chan-eco-6's views, its
-database unchanged and its GDS merged again, passes slack (+0.187 ns setup,
-+0.064 ns hold), clocks and electrical. The top's whole runs, the ECO's own
-checks and the release run are still to come (`runs/resampler_1.rst`,
-`runs/resampler_eco_1.rst`). The findings on release 1.1 that this work
-asked for are in `runs/ir_drop_1.rst` (the partition's IR drop) and
-`runs/clock_slew_1.rst` (its worst clock slew).
+runs from release 1.1's final database to GDS and views. Its latest trial,
+chan-eco-7l (`runs/resampler_eco_2.rst`), ends at 53.94% utilization (368
+um2 under the ceiling) and passes the floorplan and scan check (four chains
+within 9.8% of their mean, all 1,845 flops on a chain). A whole sign-off run
+of `signoff/dorado_chan_eco.toml` on it, made from a scratch copy with the
+stages run by hand, passes 27 checks, among them equivalence against the
+spliced synthesis, the RTL comparison, the locked bench, gate simulation,
+mutants, coverage, DRC, LVS, antennas, electrical, clocks, power (25.79 mW)
+and slack (every mode and corner non-negative). It fails the release 1.2
+goal of +0.15 ns setup in func and mbist at slow: +0.120 ns. Its `[frozen]`
+check failed on two except entries that match no change, which the table no
+longer holds; that check alone then passes. The `record` item reads an
+error there, because the scratch run was made without `--record`.
+chan-eco-7m is chan-eco-7l's final stage again with release 1.1's check
+rounds also sizing cells for setup on each extraction (two rounds): a run of
+the slack, goals, electrical, clocks, frozen and equiv checks on it passes
+all but the goals' die-area item, which that partial run does not measure,
+with setup +0.274 ns in func and mbist at slow and hold +0.059 ns; its
+whole run was not made. What changed since chan-eco-6:
 
-![Partition after the resampler ECO (chan-eco-6): the new cells in green in the east half of the band between the bank sets](runs/dorado_chan_eco_route.png)
+- The ECO's own timing sessions now see the new nets' parasitics: the swap
+  keeps the module instance `u_resampler` and puts the new cells into it.
+  The ECO's check after the final stage and sign-off read the same setup
+  (+0.120 ns in chan-eco-7l, +0.274 ns in chan-eco-7m).
+- The lanes' product registers and the accumulators are clocked 0.5 ns after
+  the registers' mean and the result 0.8 ns, under trees that the clock
+  stage builds by location, and the select counter 0.74 ns before it on a
+  leaf of its own; cloned leaves take only registers within 150 um.
+- Release 1.1's ECO rounds run through `rs_eco_rounds.tcl`, which keeps
+  every cell of the start in place; the ECO's cells are named `*rs_eco_*`;
+  the chain on `scan_in[2]` starts after its port buffer again.
+
+At the top, chan-eco-7l's views give setup +0.187 ns and hold +0.064 ns,
+and clocks pass, but electrical fails: the partition's new split buffer on
+its `scan_en` port loaded the top's scan-enable net past the slew limit at
+eight pins (2.876 ns against 2.507 ns). The repair stage now hangs that
+buffer behind the start's port buffer (run through the repair stage only,
+chan-eco-7n). The top's `[frozen]` check cannot yet be judged, since the
+top's database is release 1.1's own. The top's whole runs, the partition's
+release and MBIST-window runs, the ECO's own checks and the release run are
+still to come. The findings on release 1.1 that this work asked for are in
+`runs/ir_drop_1.rst` (the partition's IR drop) and `runs/clock_slew_1.rst`
+(its worst clock slew).
+
+![Partition after the resampler ECO (chan-eco-7l, placed as chan-eco-7m): the new cells and the ECO's own in green in the east half of the band between the bank sets](runs/dorado_chan_eco_route.png)
 
 ## RTL freeze
 
