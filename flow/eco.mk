@@ -82,28 +82,28 @@ ECO_START = $(ECO_BUILD)/start
 
 eco-start: eco-src
 	mkdir -p $(ECO_START)
-	cp $(CHAN_FINAL)/6_final.odb $(ECO_START)/dorado_chan.odb
-	cp $(EXC_FINAL)/6_final.odb $(ECO_START)/dorado_exc.odb
-	cp $(EXC_FINAL)/6_1_fill.odb $(ECO_START)/dorado_exc_fill.odb
-	cp $(EXC_FINAL)/6_final.sdc $(ECO_START)/dorado_exc.sdc
-	cp $(EXC_ROUTED)/1_2_yosys.v $(ECO_START)/dorado_exc.v
+	cp -p $(CHAN_FINAL)/6_final.odb $(ECO_START)/dorado_chan.odb
+	cp -p $(EXC_FINAL)/6_final.odb $(ECO_START)/dorado_exc.odb
+	cp -p $(EXC_FINAL)/6_final.sdc $(ECO_START)/dorado_exc.sdc
+	cp -p $(EXC_ROUTED)/1_2_yosys.v $(ECO_START)/dorado_exc.v
 
 # The partition: the resampler swapped on release 1.1's final database, then its views, one corner a session.
 # flow/resampler_eco.mk is read only in the copy, where its final database takes the frozen flow's place.
-eco-chan: eco-start
-	$(ECO_MAKE) -f Makefile -f flow/resampler_eco.mk rs-eco RS_ECO_INPUT=$(CHAN_FINAL) \
-	  RS_ECO_BASE_SYNTH=$(CHAN_ROUTED)/1_2_yosys.v
+# Every call of the fragment names release 1.1's partition as the start: in the copy, its own CHAN_FINAL is the
+# ECO's result.
+ECO_RS_MAKE = $(ECO_MAKE) -f Makefile -f flow/resampler_eco.mk RS_ECO_INPUT=$(CHAN_FINAL) \
+  RS_ECO_BASE_SYNTH=$(CHAN_ROUTED)/1_2_yosys.v
 
-# The top: release 1.1's final database is kept whole, and its GDS is merged again with the partition's new one.
-# Its whole sign-off run, with the partition's new views, judges whether it needs more.
+eco-chan: eco-start
+	$(ECO_RS_MAKE) rs-eco
+
+# The top: release 1.1's final database, repaired against the partition's new views by release 1.1's ECO rounds
+# (rs-eco-exc in flow/resampler_eco.mk), and merged again with the partition's new GDS.
 eco-exc: eco-chan
-	mkdir -p $(ECO_BUILD)/flow/results/ihp-sg13g2/dorado_exc/eco
-	cp $(ECO_START)/dorado_exc_fill.odb $(ECO_BUILD)/flow/results/ihp-sg13g2/dorado_exc/eco/6_1_fill.odb
-	cp $(ECO_START)/dorado_exc.sdc $(ECO_BUILD)/flow/results/ihp-sg13g2/dorado_exc/eco/6_1_fill.sdc
-	cp $(ECO_START)/dorado_exc.sdc $(ECO_BUILD)/flow/results/ihp-sg13g2/dorado_exc/eco/6_final.sdc
-	$(ECO_MAKE) -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(CURDIR)/$(ECO_BUILD)/flow \
-	  NUM_CORES=$(BACKEND_THREADS) FLOW_VARIANT=eco DESIGN_CONFIG=$(CURDIR)/$(ECO_SRC)/flow/dorado_exc/backend.mk \
-	  do-6_report do-gds
+	mkdir -p $(ECO_START)/dorado_exc
+	ln -sf ../dorado_exc.odb $(ECO_START)/dorado_exc/6_final.odb
+	cp -p $(ECO_START)/dorado_exc.sdc $(ECO_START)/dorado_exc/6_final.sdc
+	$(ECO_RS_MAKE) rs-eco-exc
 
 eco-layout: eco-exc
 

@@ -177,7 +177,7 @@ $(RS_ECO_JUDGE)/summary.txt: $(RS_ECO_OUT)/7_6_grt.odb $(RS_ECO_SCRIPTS)/rs_eco_
 	  TIMING_PARASITICS=$(estimate) TIMING_CORNER=$(corner) TIMING_MODE=$(mode) TIMING_LIBS="$(TIMING_LIBS_$(corner))" \
 	  TIMING_SPEF=$(RS_ECO_SPEF) ECO_ORIGINAL=$(RS_ECO_ORIGINAL) TIMING_ROOT=$(CURDIR) PLATFORM_DIR=$(RS_ECO_PLATFORM) \
 	  $(RS_ECO_OPENROAD) $(RS_ECO_SCRIPTS)/rs_eco_timing.tcl > $(RS_ECO_JUDGE)/$(estimate)_$(corner)_$(mode).log &&))) true
-	{ grep -h "^TIMING" $(RS_ECO_JUDGE)/*.log; grep -A7 "Final congestion report" $(RS_ECO_OUT)/7_6_grt.log; } > $@
+	{ grep -h "^TIMING\|^CLOCK" $(RS_ECO_JUDGE)/*.log; grep -A7 "Final congestion report" $(RS_ECO_OUT)/7_6_grt.log; } > $@
 	cat $@
 
 # DETAILED ROUTE
@@ -200,34 +200,42 @@ RS_ECO_FIXES ?= latch design setup hold
 # rounds, and sign-off read the same.
 RS_ECO_CHECK_FIXES ?= electrical setup
 
-rs-eco-final: $(RS_ECO_RESULTS)/6_final.gds
+# The final stage and the views end in stamps of their own: in the ECO's copy the results folder is the frozen
+# flow's CHAN_FINAL, whose own rules would otherwise add release 1.1's routed database as a prerequisite.
+RS_ECO_FINAL = $(RS_ECO_OUT)/final.done
+RS_ECO_VIEWS = $(RS_ECO_OUT)/views.done
+
+rs-eco-final: $(RS_ECO_FINAL)
 
 # Each session of the rounds runs through rs_eco_rounds.tcl, which holds the start's cells away from the new logic,
 # keeps the start's diodes out of repair_antennas' names and names the ECO's new cells rs_eco_*.
-$(RS_ECO_RESULTS)/6_final.gds: ECO_REPAIR = ECO_ORIGINAL=$(RS_ECO_ORIGINAL) ECO_INSTANCE=u_resampler \
+$(RS_ECO_FINAL): ECO_REPAIR = ECO_ORIGINAL=$(RS_ECO_ORIGINAL) ECO_INSTANCE=u_resampler \
   openroad -no_init -threads $(BACKEND_THREADS) -exit $(RS_ECO_SCRIPTS)/rs_eco_rounds.tcl
 
-$(RS_ECO_RESULTS)/6_final.gds: $(RS_ECO_OUT)/7_7_route.odb $(addprefix flow/scripts/,eco_repair.tcl eco_names.tcl corner_spef.tcl rs_eco_rounds.tcl rs_eco_names.tcl) $(RS_ECO_COMMON)
+$(RS_ECO_FINAL): $(RS_ECO_OUT)/7_7_route.odb $(addprefix flow/scripts/,eco_repair.tcl eco_names.tcl corner_spef.tcl rs_eco_rounds.tcl rs_eco_names.tcl) $(RS_ECO_COMMON)
 	mkdir -p $(RS_ECO_ROUTED)
 	ECO_ODB=$< ECO_OUT=$(RS_ECO_ROUTED)/6_final.odb ECO_ORIGINAL=$(RS_ECO_ORIGINAL) ECO_INSTANCE=u_resampler \
 	  openroad -no_init -threads 1 -exit $(RS_ECO_SCRIPTS)/rs_eco_names.tcl
 	cp $(RS_ECO_INPUT)/6_final.sdc $(RS_ECO_ROUTED)/6_final.sdc
 	$(call eco_stage,$(RS_ECO_ROUTED),$(RS_ECO_RESULTS),dorado_chan,$(CHECK_LIBS),$(FAST_LIBS),Metal5,flow/scripts/chan_layers_route.tcl,$(RS_ECO_FIXES),$(RS_ECO_CHECK_FIXES))
 	$(RS_ECO_FLOW) do-6_report do-gds
+	touch $@
 
 # TIMING VIEWS
-rs-eco-views: $(RS_ECO_RESULTS)/dorado_chan_fast.lib
+# One corner a session: with several corners loaded, the fast view would get the slow corner's clock-to-output.
+rs-eco-views: $(RS_ECO_VIEWS)
 
-$(RS_ECO_RESULTS)/dorado_chan_fast.lib: $(RS_ECO_RESULTS)/6_final.gds flow/scripts/chan_views.tcl
+$(RS_ECO_VIEWS): $(RS_ECO_FINAL) flow/scripts/chan_views.tcl
 	$(foreach corner,slow typ fast,VIEW_CORNER=$(corner) VIEW_LIBS="$(VIEW_LIBS_$(corner))" \
 	  VIEW_ODB=$(RS_ECO_RESULTS)/6_final.odb VIEW_SDC=$(RS_ECO_RESULTS)/6_final.sdc VIEW_DIR=$(RS_ECO_RESULTS) \
 	  VIEW_RULES=$(RS_ECO_PLATFORM)/IHP_rcx_patterns.rules openroad -no_init -threads 4 -exit flow/scripts/chan_views.tcl &&) true
+	touch $@
 
 # CHECKS
 # The cells added, removed, resized and moved against the start (cells_*.txt, for the sign-off's [frozen]
 # exceptions), the floorplan and scan check on the final database, and a picture of the final placement with the
 # new cells marked.
-rs-eco-check: $(RS_ECO_RESULTS)/dorado_chan_fast.lib
+rs-eco-check: $(RS_ECO_VIEWS)
 	ECO_ODB=$(RS_ECO_RESULTS)/6_final.odb ECO_ORIGINAL=$(RS_ECO_ORIGINAL) ECO_INSTANCE=u_resampler ECO_DIR=$(RS_ECO_OUT) \
 	  openroad -no_init -threads 1 -exit $(RS_ECO_SCRIPTS)/rs_eco_changes.tcl
 	set -o pipefail; CHECK_ODB=$(RS_ECO_RESULTS)/6_final.odb CHECK_CONFIG=flow/dorado_chan/config.mk CHECK_LEGAL=1 \
@@ -237,3 +245,33 @@ rs-eco-check: $(RS_ECO_RESULTS)/dorado_chan_fast.lib
 	  openroad -no_init -gui -threads 1 $(RS_ECO_SCRIPTS)/rs_eco_picture.tcl
 
 rs-eco: rs-eco-judge rs-eco-check
+
+# THE TOP
+# Release 1.1's final top database, repaired by release 1.1's ECO rounds against the partition's new views, as the
+# top's own ECO stage ran them on its routed database: clock balance against the partition's new mean latency,
+# latches, slew and capacitance, setup and hold at slow, hold at fast, then the check rounds on each extraction.
+# The rounds run through rs_eco_rounds.tcl, which keeps every cell of the start in place and names the cells that
+# they add rs_eco_*. The ORFS variant of the top's final folder then takes its report and GDS, merged with the
+# partition's new GDS.
+RS_ECO_EXC_START ?= build/start/dorado_exc
+RS_ECO_EXC_OUT = $(RS_ECO_OUT)/exc
+RS_ECO_EXC_ORIGINAL = $(RS_ECO_EXC_OUT)/original.txt
+RS_ECO_EXC_FINAL = $(RS_ECO_EXC_OUT)/final.done
+RS_ECO_EXC_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(RS_ECO_WORK) \
+  NUM_CORES=$(RS_ECO_THREADS) FLOW_VARIANT=$(RS_ECO_VARIANT) DESIGN_CONFIG=$(CURDIR)/flow/dorado_exc/backend.mk
+
+.PHONY: rs-eco-exc
+rs-eco-exc: $(RS_ECO_EXC_FINAL)
+
+$(RS_ECO_EXC_FINAL): ECO_REPAIR = ECO_ORIGINAL=$(RS_ECO_EXC_ORIGINAL) ECO_INSTANCE= \
+  openroad -no_init -threads $(BACKEND_THREADS) -exit $(RS_ECO_SCRIPTS)/rs_eco_rounds.tcl
+
+$(RS_ECO_EXC_FINAL): $(RS_ECO_VIEWS) $(RS_ECO_EXC_START)/6_final.odb $(addprefix flow/scripts/,eco_repair.tcl eco_names.tcl corner_spef.tcl rs_eco_rounds.tcl rs_eco_snapshot.tcl) $(RS_ECO_COMMON)
+	mkdir -p $(RS_ECO_EXC_OUT)
+	ECO_ODB=$(RS_ECO_EXC_START)/6_final.odb ECO_ORIGINAL=$(RS_ECO_EXC_ORIGINAL) \
+	  openroad -no_init -threads 1 -exit $(RS_ECO_SCRIPTS)/rs_eco_snapshot.tcl
+	rm -rf $(EXC_FINAL)
+	$(call eco_stage,$(RS_ECO_EXC_START),$(EXC_FINAL),dorado_exc,$(EXC_SLOW_LIBS),$(EXC_FAST_LIBS),TopMetal1,,clock latch design setup hold,electrical setup)
+	$(RS_ECO_EXC_FLOW) do-6_report do-gds
+	touch $@
+

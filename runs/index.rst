@@ -754,6 +754,83 @@ only, without macros or partitions.
      - 0.329 (53.86%)
      - not counted
      - ``resampler_eco_2.rst``
+   * - chan-eco-8a
+     - dbbe7ab+
+     - one-hot sample select, no scheduled skew; to global route
+     - -0.358 (global route)
+     - -3.007
+     - 0.064
+     - 0
+     - n/a
+     - 0.332 (54.28%)
+     - not counted
+     - ``resampler_eco_3.rst``
+   * - chan-eco-8b
+     - dbbe7ab+
+     - 8a with select 0.15 ns early and products 0.15 ns late; to global route
+     - -0.334 (global route)
+     - -2.211
+     - 0.064
+     - 0
+     - n/a
+     - 0.331 (54.26%)
+     - not counted
+     - ``resampler_eco_3.rst``
+   * - chan-eco-8c
+     - dbbe7ab+
+     - 8a with coefficients and select 0.14 ns early, products and result 0.2 ns late; to global route
+     - -0.227 (global route)
+     - -1.357
+     - 0.064
+     - 0
+     - n/a
+     - 0.331 (54.25%)
+     - not counted
+     - ``resampler_eco_3.rst``
+   * - chan-eco-8d
+     - dbbe7ab+
+     - 8a with -0.10 and +0.15 ns; to global route
+     - -0.251 (global route)
+     - -2.052
+     - 0.064
+     - 0
+     - n/a
+     - 0.331 (54.26%)
+     - not counted
+     - ``resampler_eco_3.rst``
+   * - chan-eco-8e
+     - dbbe7ab+
+     - sample operand registered, no scheduled skew; to global route
+     - -0.261 (global route)
+     - -0.565
+     - 0.064
+     - 0
+     - n/a
+     - 0.340 (55.61%)
+     - not counted
+     - ``resampler_eco_3.rst``
+   * - chan-eco-9
+     - dbbe7ab+
+     - the committed scripts end to end (make eco-layout) to GDS and views; partition release run SIGNOFF PASS
+     - 0.270 (sign-off)
+     - 0
+     - 0.059 (fast)
+     - 0
+     - 0
+     - 0.330 (53.95%)
+     - not counted
+     - ``resampler_eco_3.rst``
+   * - exc-eco-1
+     - dbbe7ab+
+     - release 1.1's top with chan-eco-9's views, release 1.1's ECO rounds through rs_eco_rounds.tcl, to GDS
+     - 0.180 (sign-off)
+     - 0
+     - 0.043 (fast)
+     - 0
+     - 0
+     - 0.362
+     - not counted
+     - ``resampler_eco_3.rst``
 
 The sizing-exc row gives the first setting, ``FB_TAPS`` = 4, and the
 sizing-exc-flow row the final one, ``FB_TAPS`` = 3. The hold of

@@ -51,8 +51,9 @@ except = [
   "place7237", "place7238", "place7239", "place7241", "place7245", "place7249", "place7250", "place7254",
   "place7260", "place7267", "place7272", "place7282", "place7283", "place7326", "place7351", "place7569",
   "place7600", "place7601", "place7603", "place7768", "place7786", "place7787", "place7790", "place7816",
-  "place7817", "place7872", "place7873", "place7881", "place7887", "place7890", "place7894", "place7896"]
-reason = "the ECO replaces the resampler: its cells, the cells that the ECO adds for it (tree, scan, repair, diodes) and the 134 cells of release 1.1 that served the old resampler alone are new or gone"
+  "place7817", "place7872", "place7873", "place7881", "place7887", "place7890", "place7894", "place7896",
+  "place7542"]
+reason = "the ECO replaces the resampler: its cells, the cells that the ECO adds for it (tree, scan, repair, diodes) the 134 cells of release 1.1 that served the old resampler alone, and place7542, the buffer on the scan link from u_cell_fifo/read_word[1] to u_bank_a/u_ram1/read_data[29], where the chain now takes a run of new flops, are new or gone"
 
 # RELEASE 1.2 TARGETS
 [[goal]]

@@ -17,12 +17,11 @@ synth = "build/start/dorado_exc.v"
 odb = "build/flow/results/ihp-sg13g2/dorado_exc/eco/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/dorado_exc/eco/6_final.gds"
 
-# Release 1.1's final database is the start. The ECO adds only its own repair cells.
+# Release 1.1's final database is the start. The ECO's rounds add buffers of their own (named rs_eco_*) and size
+# cells, which logic allows; no cell of the start moves or goes, so placement needs no exception.
 [frozen]
 start = "build/start/dorado_exc.odb"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "placement"]
-except = ["rs_eco_*"]
-reason = "the ECO's timing repair against the partition's new views adds and sizes buffers of its own"
 
 # RELEASE 1.2 TARGETS
 [[goal]]

@@ -10,6 +10,7 @@
 #   ANTENNA_<count> and crashes where that name is taken, which the gaps of the diodes removed with the old module
 #   would cause. They get their names back before the database is written.
 # - Before the database is written, the cells that the session added take the prefix rs_eco_ (name_eco_cells).
+# The top's ECO stage runs the rounds the same way, with the top's own snapshot and an empty ECO_INSTANCE.
 source [file join [file dirname [info script]] rs_eco_common.tcl]
 
 rename read_db rs_eco_read_db

@@ -88,9 +88,9 @@ if {$main_root eq ""} {
 }
 
 # CHAIN PLAN
-# A group behind a clock gate of its own takes a whole chain, the one with the fewest flops, so no chain passes
-# between roots and no lockup latch goes inside a chain. That chain's own flops move as one segment into the chain
-# that takes them with the least wire. The main group's flops then fill the other chains to equal lengths.
+# A group behind a clock gate of its own takes a whole chain, the one with the fewest flops. That chain's own flops
+# move as one segment into the chain that takes them with the least wire. The main group's flops then fill the
+# chains to equal lengths.
 set own_chains {}
 set segments {}
 dict for {root members} $groups {
@@ -169,14 +169,23 @@ foreach segment $segments {
   dict set chains [lindex $best 1] [lindex $best 2]
 }
 
+# The main group's flops then fill every chain to an equal length, a gated group's own chain too: with the one-hot
+# sample select the new flops came to 1,849, and the history chain's 416 flops alone were 10.005% under the mean.
+# Its gate and the free-running tree clock on the same edge, as release 1.1's chains that pass between the free
+# tree and the IFFT's gate do, so no lockup latch is needed between them.
 set main_flops [dict get $groups $main_root]
+set fill_bits [lsort -integer [dict keys $chains]]
+set fill_total [llength $main_flops]
+foreach bit $fill_bits {
+  incr fill_total [count_flops [dict get $chains $bit]]
+}
 set taken 0
 set position 0
-foreach bit $shared {
-  set target [expr {int(round(double($shared_total) * ($position + 1) / [llength $shared])) - \
-    int(round(double($shared_total) * $position / [llength $shared]))}]
+foreach bit $fill_bits {
+  set target [expr {int(round(double($fill_total) * ($position + 1) / [llength $fill_bits])) - \
+    int(round(double($fill_total) * $position / [llength $fill_bits]))}]
   set want [expr {max(0, min($target - [count_flops [dict get $chains $bit]], [llength $main_flops] - $taken))}]
-  if {$position == [llength $shared] - 1} {
+  if {$position == [llength $fill_bits] - 1} {
     set want [expr {[llength $main_flops] - $taken}]
   }
   if {$want > 0} {

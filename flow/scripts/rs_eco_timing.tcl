@@ -31,6 +31,26 @@ set_propagated_clock [all_clocks]
 puts [format "TIMING %s %s %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $::env(TIMING_PARASITICS) \
   $::env(TIMING_CORNER) $::env(TIMING_MODE) [expr {[sta::worst_slack_cmd max] * 1e9}] \
   [expr {[sta::total_negative_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+
+# CLOCK ARRIVALS
+# Flat timing holds each partition copy's registers within 0.40 ns of each other (release 1.1: 0.368 ns), so the
+# spread of the clock arrivals at the partition's registers is judged here too, with the ECO's own registers apart.
+# An arrival is taken midway between early and late, as flat timing takes it.
+if {$::env(TIMING_MODE) eq "func"} {
+  set groups {all {} resampler {} rest {}}
+  foreach pin [get_pins -of_objects [all_registers -clock clk_core -edge_triggered] -filter "is_clock==1"] {
+    set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    dict lappend groups all $arrival
+    dict lappend groups [expr {[string match u_resampler/* [get_full_name $pin]] ? "resampler" : "rest"}] $arrival
+  }
+  dict for {group times} $groups {
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts [format "CLOCK %s %s %s: %d registers, arrivals %.3f to %.3f ns, mean %.3f ns, spread %.3f ns" \
+      $::env(TIMING_PARASITICS) $::env(TIMING_CORNER) $group [llength $times] $low $high \
+      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [expr {$high - $low}]]
+  }
+}
 report_checks -path_delay max -format end -group_path_count 8
 report_checks -path_delay min -format end -group_path_count 8
 report_checks -path_delay max -fields {slew cap fanout} -digits 3

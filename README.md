@@ -125,57 +125,59 @@ lanes sized to their taps.
 | locked bench on the ECO's RTL | passes | partition 15 of 15, top 16 of 16, 48.004 MS/s | `make eco-bench` |
 | the resampler's own bench | | 7 of 7 cases, 6 planted faults caught | `make eco-unit` |
 | mutants, coverage on the ECO's RTL | pass | pass at both levels, lines and branches over 99.5% | `make eco-mutants eco-coverage` |
-| partition utilization at the final database, 52% within 2 points | 50.9% | 53.94% (chan-eco-7m) | own floorplan check |
-| partition setup, func and mbist at slow, at least +0.15 ns | +0.345 ns | +0.274 ns (chan-eco-7m; +0.120 ns in chan-eco-7l's whole run) | signoff slack, goals |
-| partition `[frozen]`: ports, pins, pin order, outline, placement | | passes (chan-eco-7m, with the except list of 134 cells of release 1.1 that served the old resampler alone) | signoff frozen |
-| partition clock slew, 150 ps | 93.4 ps | 131.3 ps at a product register's leaf (chan-eco-7l, 7m) | signoff clocks |
+| partition utilization at the final database, 52% within 2 points | 50.9% | 53.95% | own floorplan check |
+| partition setup, func and mbist at slow, at least +0.15 ns | +0.345 ns | +0.270 ns; hold +0.059 ns | signoff slack, goals |
+| top setup, func and mbist at slow, at least +0.15 ns | +0.187 ns | +0.180 ns; hold +0.043 ns | signoff slack, goals |
+| partition `[frozen]`: ports, pins, pin order, outline, placement | | passes (except list: the resampler, the 134 cells of release 1.1 that served the old one alone, one scan-link buffer) | signoff frozen |
+| top `[frozen]`: ports, pins, pin order, outline, logic, placement | | passes, no exception; 68 cells added, none moved, removed or resized | signoff frozen |
+| partition whole, release and MBIST-window runs | SIGNOFF PASS | SIGNOFF PASS (29, 30 and 29 checks) | `signoff run` in the copy |
+| top whole and release runs | SIGNOFF PASS | SIGNOFF PASS (31 and 32 checks) | `signoff run` in the copy |
+| flat timing, setup func and mbist at slow, at least +0.15 ns; hold | +0.187 ns; hold met | +0.180 ns; hold +0.043 ns (fast), +0.094 ns (slow); shift and capture +2.089 ns | `make flat-timing` |
+| floorplan and scan, scan shift, four-state reset, MBIST through the TAP | pass | pass (MBIST in 20,874 cycles) | `make floorplan-final scan-shift xprop mbist-gate` in the copy |
+| full-load power, partition / top | 26.44 / 132.13 mW | 25.82 / 129.66 mW | signoff power |
+| MBIST-window power, partition / top | 24.16 / 114.46 mW | 23.47 / 111.73 mW; IR drop 0.071% / 0.753% | signoff power, ir |
+| IR drop, partition / top, full load | 0.083% / 0.877% | 0.087% / 0.866% | signoff ir |
+| clock spread at slow: each partition copy 0.40 ns, the die 1.20 ns (release 1.1 flat targets) | 0.368 / 0.857 ns | missed: 1.738 / 1.760 ns, from the scheduled skew (below); latest register 4.364 ns (5.00), partition pins within 0.022 ns | `make flat-timing` |
+| scan chains within 10% of the mean | 1.2% | partition chains within 0.2% | own floorplan check |
 
-The layout ECO on the partition (`flow/resampler_eco.mk`, `make eco-layout`)
-runs from release 1.1's final database to GDS and views. Its latest trial,
-chan-eco-7l (`runs/resampler_eco_2.rst`), ends at 53.94% utilization (368
-um2 under the ceiling) and passes the floorplan and scan check (four chains
-within 9.8% of their mean, all 1,845 flops on a chain). A whole sign-off run
-of `signoff/dorado_chan_eco.toml` on it, made from a scratch copy with the
-stages run by hand, passes 27 checks, among them equivalence against the
-spliced synthesis, the RTL comparison, the locked bench, gate simulation,
-mutants, coverage, DRC, LVS, antennas, electrical, clocks, power (25.79 mW)
-and slack (every mode and corner non-negative). It fails the release 1.2
-goal of +0.15 ns setup in func and mbist at slow: +0.120 ns. Its `[frozen]`
-check failed on two except entries that match no change, which the table no
-longer holds; that check alone then passes. The `record` item reads an
-error there, because the scratch run was made without `--record`.
-chan-eco-7m is chan-eco-7l's final stage again with release 1.1's check
-rounds also sizing cells for setup on each extraction (two rounds): a run of
-the slack, goals, electrical, clocks, frozen and equiv checks on it passes
-all but the goals' die-area item, which that partial run does not measure,
-with setup +0.274 ns in func and mbist at slow and hold +0.059 ns; its
-whole run was not made. What changed since chan-eco-6:
+Figures of the ECO come from runs chan-eco-9 (the partition) and exc-eco-1
+(the top), made by `make eco-layout` from the working tree on top of commit
+dbbe7ab, with `build/flow` holding so13's release 1.1 build; the sign-off
+runs were made by hand from the copy `build/eco/src` with the ECO's
+configurations, one after another as `make signoff` would make them
+(record `runs/resampler_eco_3.rst`). The top's `levels` check read the
+partition's whole run: the first whole run of the partition failed
+`[frozen]` on the scan-link buffer `place7542`, which the except list now
+names, and was made again before the top's runs.
 
-- The ECO's own timing sessions now see the new nets' parasitics: the swap
-  keeps the module instance `u_resampler` and puts the new cells into it.
-  The ECO's check after the final stage and sign-off read the same setup
-  (+0.120 ns in chan-eco-7l, +0.274 ns in chan-eco-7m).
-- The lanes' product registers and the accumulators are clocked 0.5 ns after
-  the registers' mean and the result 0.8 ns, under trees that the clock
-  stage builds by location, and the select counter 0.74 ns before it on a
-  leaf of its own; cloned leaves take only registers within 150 um.
-- Release 1.1's ECO rounds run through `rs_eco_rounds.tcl`, which keeps
-  every cell of the start in place; the ECO's cells are named `*rs_eco_*`;
-  the chain on `scan_in[2]` starts after its port buffer again.
+The layout ECO (`flow/resampler_eco.mk`, `make eco-layout`) swaps the
+resampler on release 1.1's final partition database, places, stitches and
+clocks the new registers, repairs and routes the changed nets, and runs
+release 1.1's ECO rounds on the result through `rs_eco_rounds.tcl`, which
+keeps every cell of the start in place and names the ECO's cells
+`*rs_eco_*`. The top's stage then runs release 1.1's rounds on release 1.1's
+final top with the partition's new views, the same way: it added 68 cells
+(one clock buffer ahead of the top's register branch, since the partition's
+registers now arrive 0.14 to 0.17 ns later, and drive buffers), and its check
+round met setup at +0.179 ns.
 
-At the top, chan-eco-7l's views give setup +0.187 ns and hold +0.064 ns,
-and clocks pass, but electrical fails: the partition's new split buffer on
-its `scan_en` port loaded the top's scan-enable net past the slew limit at
-eight pins (2.876 ns against 2.507 ns). The repair stage now hangs that
-buffer behind the start's port buffer (run through the repair stage only,
-chan-eco-7n). The top's `[frozen]` check cannot yet be judged, since the
-top's database is release 1.1's own. The top's whole runs, the partition's
-release and MBIST-window runs, the ECO's own checks and the release run are
-still to come. The findings on release 1.1 that this work asked for are in
-`runs/ir_drop_1.rst` (the partition's IR drop) and `runs/clock_slew_1.rst`
-(its worst clock slew).
+The multipliers' cycle rests on scheduled clock skew: the select counter
+0.74 ns ahead of the registers' mean, the products and accumulators 0.5 ns
+and the result 0.8 ns after it. That misses release 1.1's flat-timing
+targets on clock spread (each partition copy's registers within 0.40 ns, the
+die's within 1.20 ns). Three attempts without the skew missed setup at
+global route by 0.23 to 0.36 ns (a one-hot select, a skew held inside the
+partition's own window, a registered sample operand), and the last also the
+utilization ceiling (55.6%). The miss stands in the ECO's pending list as
+`flat_clock_spread`. Not yet run: the hand-off views and their check on the
+ECO, one `make release-run` from a fresh clone at one commit (release 1.1's
+rebuild with its GDS digests, then the ECO), release notes 1.2, integration
+notes and the tag. The findings on release 1.1 that this work asked for are
+in `runs/ir_drop_1.rst` (the partition's IR drop), `runs/clock_slew_1.rst`
+(its worst clock slew), and F3 (the release run's exit status) waits for
+that run.
 
-![Partition after the resampler ECO (chan-eco-7l, placed as chan-eco-7m): the new cells and the ECO's own in green in the east half of the band between the bank sets](runs/dorado_chan_eco_route.png)
+![Partition after the resampler ECO (chan-eco-9): the new cells and the ECO's own in green in the east half of the band between the bank sets](runs/dorado_chan_eco_route.png)
 
 ## RTL freeze
 
