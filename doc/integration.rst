@@ -101,11 +101,13 @@ Clocks and resets
   not rely on its port clock during reset. A request on the first rising edge
   of ``s_axil_aclk`` after release is accepted.
 - ``rst_n`` is asserted asynchronously and released inside the block
-  through synchronizers. ``jtag_trst_n`` resets the TAP alone and may be tied
-  to the chip TRST. It reaches the TAP registers without a synchronizer, so
-  it must be released in the low phase of ``jtag_tck``, at least 10 ns before
-  the next rising edge. What each reset does is
-  listed in the interface document (Dorado-EXC interface, Resets).
+  through synchronizers. ``jtag_trst_n`` resets the TAP alone. It must be
+  asserted at power-up, from the chip TRST or, where the chip has none, from
+  its power-on reset. The TAP has no power-on reset of its own. It reaches
+  the TAP registers without a synchronizer, so it must be released in the low
+  phase of ``jtag_tck``, at least 10 ns before the next rising edge. What
+  each reset does is listed in the interface document (Dorado-EXC interface,
+  Resets).
 - ``test_mode`` must be held at 0 and ``scan_en`` at 0 in functional use.
 
 Abutment budgets
@@ -210,13 +212,15 @@ Scan
 Running MBIST through the TAP
 -----------------------------
 
-A test overwrites every macro, so the channels must be stopped first and
-started again afterwards. A full test on all four partitions takes about
-20,500 ``clk`` cycles (about 200 us).
+A test overwrites every macro of the selected partitions, so their channels
+must be stopped first and started again afterwards. The other channels play
+on. A full test on all four partitions takes about 20,500 ``clk`` cycles
+(about 200 us).
 
-1. Stop the channels by writing 0 to ``CTRL``.
-2. Reset the TAP (``jtag_trst_n`` low, or five TCK cycles with TMS high) and
-   go to Run-Test/Idle.
+1. Stop the channels to be tested, all four for step 3's ``11111``, by
+   clearing their enable bits in ``CTRL``.
+2. Reset the TAP (``jtag_trst_n`` low, or five TCK cycles with TMS high,
+   which leaves MBIST_CTRL as it was) and go to Run-Test/Idle.
 3. Load instruction ``1000`` (MBIST_CTRL) and shift in ``11111``, which sets
    start and selects all four partitions. The test starts on Update-DR.
 4. Load instruction ``1001`` (MBIST_STATUS) and shift out 22 bits, repeating
@@ -224,11 +228,11 @@ started again afterwards. A full test on all four partitions takes about
 5. The test has passed when bit 1 (any fail) is 0. Bits 21:2 give the fail
    bit of each macro, in the order of the interface document. The same
    result can be read at ``MBIST_RESULT`` over AXI4-Lite.
-6. Load MBIST_CTRL again and shift in ``00000``, which clears the result
-   and lets the next test see start rise. Then start the channels again.
-   They begin at symbol 0.
+6. Load MBIST_CTRL again and shift in ``00000``, so that the next test sees
+   start rise. Then start the channels again. They begin at symbol 0.
 
-Clearing start, or a reset of either domain, aborts a running test.
+What clearing start and each reset do to a test is given in the interface
+document (Dorado-EXC interface, TAP).
 
 Hand-off views
 --------------

@@ -186,12 +186,13 @@ cells of an odd symbol are taken as soon as there is room in the FIFO, and
 they need not wait until the mapper has read the whole even symbol before
 them.
 
-A symbol whose ``tlast`` does not fall on its 1512th cell is dropped, and
-the channel's cell error bit is set. A ``tlast`` before the 1512th cell ends
-the dropped symbol. If the 1512th cell comes without ``tlast``, cells are
-discarded up to and including the next ``tlast``. The next cell then starts a
-new symbol of the same parity as the dropped one, so a channel recovers its
-alignment at the first ``tlast`` after a fault.
+A symbol whose ``tlast`` does not fall on its 1512th cell is dropped, and the
+channel's cell error bit is set, at a ``tlast`` before the 1512th cell or at a
+1512th cell without ``tlast``. A stop sets no cell error. A ``tlast`` before
+the 1512th cell ends the dropped symbol. If the 1512th cell comes without
+``tlast``, cells are discarded up to and including the next ``tlast``. The
+next cell then starts a new symbol of the same parity as the dropped one, so a
+channel recovers its alignment at the first ``tlast`` after a fault.
 
 The sample stream
 -----------------
@@ -200,7 +201,8 @@ The sample stream
 runs. Channel n is placed at 8 x ``SLOT`` MHz (modulo 48 MHz) of the raster,
 where ``SLOT`` comes from its configuration register. Slots that no running
 channel uses carry zero. If two running channels name the same slot, their
-samples add. A stopped channel contributes zero.
+samples add. A stopped channel contributes zero once the frames that follow
+its stop have passed (Channel start and symbol timing).
 
 Channel start and symbol timing
 -------------------------------
@@ -210,7 +212,10 @@ set by one write start their channels together, at the next frame boundary
 of the sample clocks (every 2,163 cycles), so they stay aligned for as long as
 they run. At the start each channel latches its ``CFG_CH<n>`` register, and
 every unit of the channel and the filter bank uses the latched copy. A write
-to ``CFG_CH<n>`` while the channel runs takes effect at its next start.
+to ``CFG_CH<n>`` while the channel runs takes effect at its next start. A
+write acts at the first frame boundary after its handshake edge. A frame's
+boundary is the ``clk`` edge 8 cycles before the edge at which its first
+output sample is taken.
 
 After a start, channel n plays zeros for its first symbol period while it
 takes the first symbol and computes it. At the end of every symbol period the
@@ -221,10 +226,11 @@ so no symbol is lost and the pilot and TPS symbol count is not advanced by
 the missed period.
 
 Clearing an enable bit stops that channel at once. Its FIFO is emptied, its
-computation is abandoned, and it plays zeros. ``tready`` falls within three
-cycles of the stop, and a cell taken in those cycles is discarded with the
-rest of the FIFO. A later start begins again at
-symbol 0 of frame 0 of a superframe.
+computation is abandoned, and it plays zeros. After a stop the filter bank may
+take the channel's y[m] for up to three more frames. Which frame is the last
+is free. ``tready`` falls within three cycles of the stop, and a cell taken in
+those cycles is discarded with the rest of the FIFO. A later start begins
+again at symbol 0 of frame 0 of a superframe.
 
 The symbol period is 2048 + G samples at 64/7 MS/s, which is 23,793 cycles
 for G = 64 and 28,840 cycles for G = 512.
@@ -232,8 +238,9 @@ for G = 64 and 28,840 cycles for G = 512.
 At the 48 MS/s output, counted in samples from the first output sample of
 the start's frame, the useful part of the symbol that begins at boundary b
 (b = 1 for the first symbol played) starts at (b (2048 + G) + G) x 21/4 + D.
-D is the group delay of the resampler and the filter bank, 53.875 samples in
-release 1.2 and 32.875 samples in release 1.1, whose resampler was shorter.
+D is the group delay of the resampler and the filter bank, 44.875 + 3
+``FB_TAPS`` samples in release 1.2 (53.875 at ``FB_TAPS`` = 3), and 21
+samples less in release 1.1, whose resampler was shorter.
 The frame in which a channel's samples reach the filter bank is the same in
 both releases.
 
@@ -265,7 +272,7 @@ zero and ignore writes. Byte strobes are honoured.
      - ``STATUS``
      - RO, W1C
      - 0
-     - bits 3:0 underflow, bits 7:4 cell error (sticky, write 1 to clear), bits 11:8 running (read only)
+     - bits 3:0 underflow, bits 7:4 cell error (sticky, write 1 to clear), bits 11:8 running (read only), from the channel's start boundary until it is stopped
    * - 0x10 + 4n
      - ``CFG_CH<n>``
      - RW
@@ -289,7 +296,7 @@ zero and ignore writes. Byte strobes are honoured.
    * - 1:0
      - ``CONSTELLATION``
      - 2
-     - 0 QPSK, 1 16-QAM, 2 64-QAM, 3 taken as 64-QAM
+     - 0 QPSK, 1 16-QAM, 2 64-QAM, 3 taken as 64-QAM, in the TPS too
    * - 3:2
      - ``GUARD``
      - 0
@@ -347,6 +354,10 @@ Resets
      - the TAP controller (to Test-Logic-Reset, IDCODE selected) and the TAP's
        MBIST control register and request, which aborts a running test
      - every functional register, channel and sample stream
+   * - Test-Logic-Reset entered through TMS
+     - the TAP controller (IDCODE selected)
+     - MBIST_CTRL, a running test and its result, and everything that
+       ``jtag_trst_n`` leaves alone
 
 ``rst_n`` is asserted asynchronously and released through a two-stage
 synchronizer in each domain. While the core is held in reset with
@@ -410,11 +421,12 @@ and ignores what is shifted in.
 
 A test starts when start goes from 0 to 1 with at least one partition
 selected, and it runs on the selected partitions' five macros each. Clearing
-start, or a reset of either domain, aborts a running test and clears the
-result. The status register reads done = 0 until the test ends, then holds
-done = 1 and the fail bits until the next start or reset. The fail bit of
-macro 5n + m belongs to ``u_chan<n>``, where m is 0 for the FIFO and 1 to 4
-for bank set A macros 0 and 1 and bank set B macros 0 and 1.
+start aborts a running test and clears its result. A reset of either domain
+aborts a test and clears any result. The status register reads done = 0 until
+the test ends, then holds done = 1 and the fail bits until the next start or
+reset. The fail bit of macro 5n + m belongs to ``u_chan<n>``, where m is 0 for
+the FIFO and 1 to 4 for bank set A macros 0 and 1 and bank set B macros 0 and
+1.
 
 A test runs March C- {any(w0); up(r0,w1); up(r1,w0); down(r0,w1);
 down(r1,w0); any(r0)} with a solid and then a checkerboard background, one
@@ -428,8 +440,9 @@ exchanged. A read is compared byte by byte: a byte whose ``mbist_mask`` bit
 is set must hold the element's value, and any other byte its inverse. The
 reads of the byte-mask check therefore carry the cumulative masks 0001, 0011,
 0111 and 1111, and every March read carries 1111. Every
-macro holds new data afterwards, so channels must be stopped before a test
-and started again after it. The macros allow no access in the cycle before
+macro of a selected partition holds new data afterwards, so the channels of
+the selected partitions must be stopped before a test and started again after
+it. The other channels play on. The macros allow no access in the cycle before
 or after their BIST enable changes, so the controller holds the enable for
 one idle cycle before the first operation and after the last, and after an
 abort.

@@ -575,6 +575,30 @@ a 29-bit accumulator with the rounding constant. Release 1.1 and earlier used
 a 42-tap filter, with j = 0 to 5, a rounding constant of 2048 and a shift of
 12. The section Resampler of release 1.2 derives the new filter.
 
+The taps h[7j + p], one row for each phase p, as the table generator writes
+them into the package; ``model/coeff_tables.py`` prints these tables. Release
+1.2 (the ECO's patched package), every row summing to 2048::
+
+    p\j    0    1    2    3    4    5    6    7    8    9   10   11   12   13
+      0   29  -29   35  -54   70 -103  188 1995  -99   33  -12    2   -3   -4
+      1   21  -34   50  -84  133 -227  528 1873 -300  140  -77   40  -24    9
+      2   22  -42   67 -115  188 -340  914 1626 -398  199 -114   63  -38   16
+      3   21  -44   72 -127  214 -406 1294 1294 -406  214 -127   72  -44   21
+      4   16  -38   63 -114  199 -398 1626  914 -340  188 -115   67  -42   22
+      5    9  -24   40  -77  140 -300 1873  528 -227  133  -84   50  -34   21
+      6   -4   -3    2  -12   33  -99 1995  188 -103   70  -54   35  -29   29
+
+Release 1.1, 42 taps (j = 0 to 5), every row summing to 32768::
+
+    p\j     0     1     2     3     4     5
+      0  1152 -1886  3313 31323  -993  -141
+      1  1818 -3694  8689 28719 -3813  1049
+      2  2232 -5093 14455 24675 -5381  1880
+      3  2276 -5747 19855 19855 -5747  2276
+      4  1880 -5381 24675 14455 -5093  2232
+      5  1049 -3813 28719  8689 -3694  1818
+      6  -141  -993 31323  3313 -1886  1152
+
 Filter bank arithmetic
 ----------------------
 
@@ -597,6 +621,38 @@ The output sample n = 3r + i (i = 0, 1, 2) is then
 
 per component, where g is the prototype of 6 ``FB_TAPS`` taps and V of a frame
 before reset is zero. The prototype passes a channel at unity gain.
+
+The prototype g[i + 3t] for each accepted ``FB_TAPS``, one row for each i,
+every row summing to 32768, as the table generator designs it
+(``model/coeff_tables.py`` prints these tables):
+
+``FB_TAPS`` = 3 (the block is built at 3)::
+
+    i\t     0     1     2     3     4     5
+      0  -611 -2756 11673 22574  4716 -2828
+      1 -1744  -381 18509 18509  -381 -1744
+      2 -2828  4716 22574 11673 -2756  -611
+
+``FB_TAPS`` = 4::
+
+    i\t     0     1     2     3     4     5     6     7
+      0   377   151 -3495 11154 22954  3807 -3037   857
+      1   785 -1377 -1387 18363 18363 -1387 -1377   785
+      2   857 -3037  3807 22954 11154 -3495   151   377
+
+``FB_TAPS`` = 5::
+
+    i\t     0     1     2     3     4     5     6     7     8     9
+      0  -122   493   209 -3641 11219 22900  3841 -3202  1031    40
+      1  -152   980 -1461 -1442 18459 18459 -1442 -1461   980  -152
+      2    40  1031 -3202  3841 22900 11219 -3641   209   493  -122
+
+``FB_TAPS`` = 6::
+
+    i\t     0     1     2     3     4     5     6     7     8     9    10    11
+      0   -22  -330   806   -24 -3668 11532 22669  4292 -3534  1100   190  -243
+      1  -109  -220  1273 -1873 -1134 18447 18447 -1134 -1873  1273  -220  -109
+      2  -243   190  1100 -3534  4292 22669 11532 -3668   -24   806  -330   -22
 
 Resampler of release 1.2
 ------------------------

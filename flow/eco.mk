@@ -114,9 +114,10 @@ gds-check:
 	  <(grep -v '^#' eco/frozen_gds.sha256 | cut -d' ' -f1) && echo "release 1.1's GDS rebuilt exactly"
 
 # ECO SIGN-OFF
-# The ECO's whole, release and MBIST-window runs go from the copy's root into its own build/signoff, under the
-# frozen runs' folder names, so that the frozen targets for the gate-level checks, flat timing and the hand-off
-# run in the copy on the ECO's layouts. Its record rows are its own, under the ECO's names.
+# make signoff-eco runs after make signoff, on its build, and is not part of it. The ECO's whole, release and
+# MBIST-window runs go from the copy's root into its own build/signoff, under the frozen runs' folder names, so
+# that the frozen targets for the gate-level checks, flat timing and the hand-off run in the copy on the ECO's
+# layouts. Its record rows are its own, under the ECO's names.
 ECO_SIGNOFF = cd $(ECO_SRC) && signoff run
 ECO_CHAN_WHOLE = $(ECO_SIGNOFF) signoff/dorado_chan_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/dorado_chan
 ECO_CHAN_MBIST = $(ECO_SIGNOFF) signoff/dorado_chan_eco.toml -j $(SIGNOFF_JOBS) $(MBIST_ARGS) \
@@ -134,6 +135,7 @@ ECO_GATE = GATE_CHAN_DESIGN=build/flow/results/ihp-sg13g2/dorado_chan/eco/6_fina
 .PHONY: gds-check signoff-eco signoff-eco-chan signoff-eco-exc signoff-eco-gate
 
 signoff-eco:
+	@mkdir -p $(SIGNOFF_LOGS); touch $(SIGNOFF_LOGS)/summary
 	$(call signoff_step,release_1_1_gds,,$(MAKE) --no-print-directory gds-check)
 	$(call signoff_step,eco_function,,$(MAKE) --no-print-directory eco-check-function)
 	$(call signoff_step,build_eco,,$(MAKE) --no-print-directory eco-layout)

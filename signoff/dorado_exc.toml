@@ -59,7 +59,7 @@ reason = "IEEE 1149.1 TRST clears the TAP registers directly, without a synchron
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap.control", "u_mbist.mbist_done"]
-reason = "MBIST start and select enter clk_core through cell_sync, and the controller takes the start edge a cycle later so that select has settled. Done returns to TCK through u_done_sync."
+reason = "MBIST start and select enter clk_core through cell_sync, and the controller takes the start edge a cycle later so that select has settled. The SDC bounds the five request paths by half a core period (crossings.sdc, MBIST REQUEST SKEW), so no select bit is caught two core edges after start. Done returns to TCK through u_done_sync."
 
 [[crossing]]
 scheme = "qualified"

@@ -2,8 +2,8 @@ set core_period 40.0
 source constraints/dorado_chan/clocks.sdc
 
 # MODE
-# Stuck-at capture at the tester clock.
+# Stuck-at capture at the tester clock. scan_en is left free, as in shift, so that its switch back to shift is
+# timed too.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
 
 source constraints/dorado_chan/tester_ports.sdc

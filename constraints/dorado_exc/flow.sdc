@@ -24,8 +24,9 @@ if {![info exists ::env(ECO_CORNER)]} {
 
 # SCAN PORTS
 # scan_en is held at 0 in func and mbist, and shift and capture run from a 40 ns tester clock, so its setup
-# paths and those into scan_out, which test_mode holds at 0 in func, are left to sign-off. Their hold paths stay,
-# so that shift gets hold repair.
+# paths and those into scan_out, which test_mode holds at 0 in func, are left to sign-off's shift and capture
+# modes, which time them against the tester's 40% of that period. Their hold paths stay, so that shift gets hold
+# repair.
 set_false_path -setup -from [get_ports scan_en]
 set_false_path -setup -to [get_ports scan_out*]
 

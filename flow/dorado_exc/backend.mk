@@ -9,9 +9,10 @@ export BACKEND_ROOT = $(PROJECT_DIR)
 export BACKEND_SDC = $(PROJECT_DIR)/constraints/dorado_exc/flow.sdc
 
 # CLOCK TREE
-# The trunk from the west pin runs along the corridor to the centre and on to u_chan3, built by hand with a
-# strong buffer every 500 um. The builder makes only the trees below it, for the top's registers. Each
-# partition pin is then clocked ahead of the top's registers by the mean arrival that its slow view gives.
+# The trunk from the west pin runs along the corridor to the centre and on to u_chan3, built by hand in equal
+# segments of at most TRUNK_SPACING um, each starting at a strong buffer. The builder makes only the trees below
+# it, for the top's registers. Each partition pin is then clocked ahead of the top's registers by the mean arrival
+# that its slow view gives.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/exc_pre_cts.tcl
 export PARTITION_OUTPUT_BUFFER = sg13g2_buf_4
 export PARTITION_OUTPUT_REACH = 150

@@ -54,7 +54,7 @@ export PDN_TCL = $(FLOW_SCRIPTS)/exc_pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/exc_pins.tcl
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-# Six chains of about 438 flops keep every chain of the die within 10% of the mean of all 22. The top's own chain
+# Five chains of about 426 flops keep every chain of the die within 10% of the mean of all 21. The top's own chain
 # ends are gated with test_mode here, as the RTL gates the partitions' chains.
 export SCAN_CHAIN_BITS = 16 17 18 19 20
 export SCAN_OUT_GATE = test_mode

@@ -10,8 +10,10 @@ proc setting {name default} {
 #   sta -no_init -no_splash -exit flow/scripts/flat_timing.tcl
 # FLAT_CHAN_DIR and FLAT_EXC_DIR name the sign-off folders, FLAT_MODES, FLAT_CORNERS and FLAT_INSTANCES narrow
 # or rename the run, FLAT_UNANNOTATED takes patterns of nets that may lack parasitics, and FLAT_OUT takes the
-# session logs. The last line is FLAT PASS, FLAT FAIL with the count of failing endpoints and missed targets
-# (exit 1), or FLAT ERROR when a session could not run or left out a figure (exit 2).
+# session logs. Each shift and capture session gives scan_en's settling time (a SCAN_EN line), and each func and
+# mbist session the five MBIST request paths (MBIST_REQUEST lines). The last line is FLAT PASS, FLAT FAIL with the
+# count of failing endpoints and missed targets (exit 1), or FLAT ERROR when a session could not run or left out a
+# figure (exit 2).
 set script [file normalize [info script]]
 cd [setting FLAT_ROOT [pwd]]
 set chan_dir [setting FLAT_CHAN_DIR build/signoff/dorado_chan]
@@ -97,6 +99,7 @@ if {![info exists ::env(FLAT_MODE)]} {
   set clock_figures {}
   set pin_means {}
   set unparsed {}
+  set extra_lines {}
 
   # The clock targets are judged on func alone. In the test modes the clock wrapper's mux gives the AXI register
   # file clk_core without the divider, so it arrives about 1 ns earlier than in func.
@@ -123,6 +126,15 @@ if {![info exists ::env(FLAT_MODE)]} {
         lappend rows [list $mode $corner - - - - - -]
         continue
       }
+      # The scan_en figures of shift and capture and the five MBIST request paths of func and mbist.
+      set extra [regexp -all -inline -line {^(?:SCAN_EN|MBIST_REQUEST) .*$} $text]
+      set wanted [expr {$mode in {shift capture} ? 1 : $mode in {func mbist} ? 5 : 0}]
+      if {[llength $extra] != $wanted} {
+        lappend errors "$mode $corner ([llength $extra] scan_en and MBIST request lines, not $wanted)"
+        lappend rows [list $mode $corner - - - - - -]
+        continue
+      }
+      lappend extra_lines {*}$extra
       lappend rows [list $mode $corner {*}$figures]
       incr misses [expr {[lindex $figures 2] + [lindex $figures 5]}]
       dict set setup_slack "$mode $corner" [lindex $figures 0]
@@ -142,6 +154,9 @@ if {![info exists ::env(FLAT_MODE)]} {
   }
 
   # SUMMARY
+  puts ""
+  puts "scan_en settling (ns after the pin) and the MBIST request paths (ns)"
+  puts [join $extra_lines "\n"]
   puts ""
   set columns "%-8s %-6s %10s %11s %7s %10s %11s %7s"
   puts [format $columns mode corner "setup WNS" "setup TNS" misses "hold WNS" "hold THS" misses]
@@ -559,6 +574,99 @@ proc clock_source_registers {} {
     }
   }
   return $found
+}
+
+# SCAN ENABLE
+# In shift and capture scan_en is left free, and the tester switches it at most 40% of the period into a cycle.
+# Its worst setup and hold paths are shown, with its settling time: the latest and earliest arrival at a scan
+# flop's enable, counted from the change at the pin. Those modes must time it; the others hold it by case analysis.
+proc port_arrival_offset {path_end} {
+  set points [get_property $path_end points]
+  if {[llength $points] < 2} {
+    stop "a scan_en path has [llength $points] points"
+  }
+  set first [get_property [lindex $points 0] arrival]
+  set last [get_property [lindex $points end] arrival]
+  return [expr {$last - $first}]
+}
+
+if {$mode in {shift capture}} {
+  # Every scan flop's enable pin SCE is driven from scan_en, and every one must be reached.
+  set scan_en_loads {}
+  foreach pin [all_registers -data_pins] {
+    if {[get_property $pin lib_pin_name] eq "SCE"} {
+      lappend scan_en_loads $pin
+    }
+  }
+  if {![llength $scan_en_loads]} {
+    stop "no scan flop enable in $mode"
+  }
+  puts ""
+  puts "scan_en in $mode at $corner: [llength $scan_en_loads] endpoints"
+  foreach {check delay} {setup max hold min} {
+    set path_ends [find_timing_paths -from [get_ports scan_en] -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {![llength $path_ends]} {
+      stop "no timed $check path from scan_en in $mode"
+    }
+    set path_end [lindex $path_ends 0]
+    set slack [get_property $path_end slack]
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    set offset [port_arrival_offset $path_end]
+    puts [format "scan_en %s WNS %.3f ns at %s, %.3f ns after the pin" $check $slack $endpoint $offset]
+  }
+  # Settling time over every endpoint: the longest and shortest paths from the pin, whatever their slack.
+  # Path ends last only until the next search, so each list is read before the next search.
+  set settle [dict create max 0.0 min 1e9]
+  foreach delay {max min} {
+    set path_ends [find_timing_paths -from [get_ports scan_en] -to $scan_en_loads -path_delay $delay \
+      -group_path_count [llength $scan_en_loads] -endpoint_path_count 1 -unique_paths_to_endpoint]
+    if {[llength $path_ends] != [llength $scan_en_loads]} {
+      stop "scan_en paths ($delay) reach [llength $path_ends] of [llength $scan_en_loads] scan flop enables"
+    }
+    foreach path_end $path_ends {
+      dict set settle $delay [expr "$delay\([dict get $settle $delay], [port_arrival_offset $path_end])"]
+    }
+  }
+  set latest [dict get $settle max]
+  set earliest [dict get $settle min]
+  puts [format "SCAN_EN %s %s endpoints %d latest %.3f earliest %.3f" $mode $corner [llength $scan_en_loads] \
+    $latest $earliest]
+  report_checks -from [get_ports scan_en] -path_delay max -format full_clock_expanded -digits 3
+  report_checks -from [get_ports scan_en] -path_delay min -format full_clock_expanded -digits 3
+}
+
+# MBIST REQUEST
+# The five paths from MBIST_CTRL to the first stages of their synchronizers, which the SDC bounds by half a core
+# period: each path's delay, and the clock arrivals at both ends, in the functional modes.
+if {$mode in {func mbist}} {
+  set request_from [get_cells -quiet {u_tap/control*$_DFFE_*}]
+  set request_to [get_cells -quiet {u_mbist/*_sync/first_stage*}]
+  if {[llength $request_from] != 5 || [llength $request_to] != 5} {
+    stop "the MBIST request has [llength $request_from] control registers and [llength $request_to] first stages, not 5 and 5"
+  }
+  puts ""
+  puts "MBIST request in $mode at $corner (ns): slack against its bound, path delay, TCK at the launch, core clock at the capture"
+  foreach to $request_to {
+    set path_ends [find_timing_paths -from $request_from -to $to -path_delay max]
+    if {[llength $path_ends] != 1} {
+      stop "[llength $path_ends] MBIST request paths end at [get_full_name $to]"
+    }
+    # A path end lasts only until the next query, so its figures are taken first.
+    set path_end [lindex $path_ends 0]
+    set slack [get_property $path_end slack]
+    set points [get_property $path_end points]
+    set from_cell [get_cells -of_objects [get_property [lindex $points 0] pin]]
+    set data_arrival [get_property [lindex $points end] arrival]
+    set from_clock [get_pins -of_objects $from_cell -filter "is_clock"]
+    set to_clock [get_pins -of_objects $to -filter "is_clock"]
+    if {[llength $from_clock] != 1 || [llength $to_clock] != 1} {
+      stop "no single clock pin on [get_full_name $from_cell] or [get_full_name $to]"
+    }
+    # The path's delay counts from the launching clock pin, so it includes clock to output.
+    set delay [expr {$data_arrival - [get_property $from_clock arrival_max_rise]}]
+    puts [format "MBIST_REQUEST %s %s %s -> %s slack %.3f delay %.3f tck %.3f core %.3f" $mode $corner \
+      [get_full_name $from_cell] [get_full_name $to] $slack $delay [arrival $from_clock] [arrival $to_clock]]
+  }
 }
 
 if {[setting FLAT_CLOCKS 0]} {
