@@ -181,6 +181,14 @@ or stronger, and each output to see at most 20 fF.
      - 40% of the period
      - 40% of the period
 
+In shift and capture the tester may switch ``scan_en`` up to 16 ns (40% of
+the 40 ns period) after the clock edge. In run so14's flat timing it
+settles at every one of the die's 8,838 scan flop enables within 20.415 ns
+of its change at the pin at slow (8.203 ns at fast), and reaches none
+sooner than 0.435 ns after it (fast), so a change 16 ns into a cycle is
+settled 2.557 ns before the next capture edge needs it, and the flops hold
+at the edge that the change follows with 0.245 ns to spare.
+
 Stream rules
 ~~~~~~~~~~~~
 
@@ -203,7 +211,8 @@ Scan
   10% of their mean length. Their definitions are a hand-off view.
 - With ``test_mode`` at 1, all scanned registers run on ``clk``, the reset
   synchronizers are bypassed so that ``rst_n`` acts directly, and the clock
-  gates are open. ``scan_en`` selects shift.
+  gates are open. ``scan_en`` selects shift, and the tester may switch it up
+  to 16 ns into a cycle (Abutment budgets).
 - Shift and capture run at 25 MHz. Each chain ends in a lockup latch, so
   ``scan_out`` changes on the falling edge of ``clk``.
 - ``scan_out`` is held low while ``test_mode`` is 0.

@@ -213,9 +213,10 @@ of the sample clocks (every 2,163 cycles), so they stay aligned for as long as
 they run. At the start each channel latches its ``CFG_CH<n>`` register, and
 every unit of the channel and the filter bank uses the latched copy. A write
 to ``CFG_CH<n>`` while the channel runs takes effect at its next start. A
-write acts at the first frame boundary after its handshake edge. A frame's
-boundary is the ``clk`` edge 8 cycles before the edge at which its first
-output sample is taken.
+start, and the ``CFG_CH<n>`` value that it latches, act at the first frame
+boundary after the handshake edge of the write. A frame's boundary is the
+``clk`` edge 8 cycles before the edge at which its first output sample is
+taken.
 
 After a start, channel n plays zeros for its first symbol period while it
 takes the first symbol and computes it. At the end of every symbol period the

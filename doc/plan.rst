@@ -142,7 +142,11 @@ Clocks
   into the core domain and MBIST done back into TCK, each through a two-flop
   ``cell_sync``. The fail bits are stable once done is seen and are sampled
   without a synchronizer. Crossings and asynchronous inputs are bounded by a
-  9.708 ns maximum delay.
+  9.708 ns maximum delay. The MBIST request's start and four select bits
+  cross through five synchronizers, and the controller takes start one core
+  cycle after its own, so their five paths are bounded by half a core period,
+  4.854 ns. Every select bit is then stable at the core edge after the one
+  that caught start, and none is seen two edges after start.
 - In test mode a static mux (``cell_clock_mux``) gives the AXI domain
   ``clk_core`` itself, and all scanned registers shift on one clock.
 
@@ -184,14 +188,16 @@ Modes
      - ``test_mode`` = 0, ``scan_en`` = 0, MBIST enable 1
      - 9.708, 19.416, 50
    * - ``shift``
-     - ``test_mode`` = 1, ``scan_en`` = 1
+     - ``test_mode`` = 1
      - 40, 50
    * - ``capture``
-     - ``test_mode`` = 1, ``scan_en`` = 0
+     - ``test_mode`` = 1
      - 40, 50
 
 MBIST runs at speed. Capture is a stuck-at capture at the 25 MHz tester
-clock.
+clock. In shift and capture ``scan_en`` is a tester input like the others,
+so its switch between the two is timed to every scan flop's enable, for
+setup and hold, against 40% of the period.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -229,6 +235,10 @@ period less the budget and the setup uncertainty.
      - 20 (40%)
      - 4.71
    * - ``scan_in`` in shift
+     - ``clk_core``
+     - 16 (40%)
+     - 23.71
+   * - ``scan_en`` in shift and capture, to every scan flop's enable
      - ``clk_core``
      - 16 (40%)
      - 23.71

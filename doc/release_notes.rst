@@ -1,6 +1,119 @@
 Dorado-EXC release notes
 ========================
 
+Release 1.1.1
+-------------
+
+Release 1.1.1 hands over the layouts of release 1.1 unchanged and times two
+things that release 1.1 left untimed. The RTL, the flow, the outline, the
+pins and the locked limits are release 1.1's. The figures come from one
+``make signoff`` from a fresh clone with an empty build folder, run so14 at
+commit 69dd13c (``runs/signoff_6.rst``). Its GDS of both levels have the
+digests of release 1.1's (``make gds-check``), so the layouts, their
+pictures in ``runs/`` and every layout figure are so13's.
+
+What changed
+~~~~~~~~~~~~
+
+- ``scan_en`` is timed. In shift and capture it is no longer held by case
+  analysis, so the tester's switch between the two, at most 16 ns (40% of
+  the 40 ns period) into a cycle, is timed to the enable of every scan flop
+  for setup and hold, at both levels and in flat timing. Release 1.1 held it
+  at 1 in shift and 0 in capture, and no sign-off report had a path from it.
+- MBIST_CTRL's start and four select bits, which cross into ``clk_core``
+  through five synchronizers, are bounded by half a core period (4.854 ns)
+  in place of the crossing's 9.708 ns, so that no select bit is caught two
+  core edges after start (Dorado-EXC plan, Clocks).
+- ``make flat-timing`` reports ``scan_en``'s settling time in shift and
+  capture and the five request paths in func and mbist, and errs where a
+  session lacks them.
+- ``make signoff`` signs off the released design alone. Release 1.2's ECO on
+  release 1.1 is signed off by ``make signoff-eco``, on the build that
+  ``make signoff`` leaves.
+- The interface document and the integration notes settle eleven cases in
+  which they were silent or disagreed, among them what clearing start does
+  after a finished test, that a TMS reset leaves MBIST_CTRL alone, that
+  ``jtag_trst_n`` must be asserted at power-up, which channels a test needs
+  stopped, and where a frame boundary lies at the ports. The plan gives the
+  resampler's and the filter bank's integer taps.
+
+Sign-off
+~~~~~~~~
+
+so14 ran all fourteen steps and exited 0 (``build/signoff/make_status``).
+Both levels give SIGNOFF PASS in all four modes in their whole runs (the
+partition with 28 checks, the top with 30) and release runs (29 and 31), and
+the partition in its MBIST window (28). The lock check reads N/A there,
+because the fresh clone has no locked folder beside it; ``signoff lock`` in
+the project passes. The project's own checks pass: floorplan and scan, scan
+shift, the four-state reset check, flat timing with the release 1.1
+targets, MBIST through the TAP (20,874 cycles) and the hand-off check.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 1.1's figures come from so13 (``runs/signoff_5.rst``) and, for the
+paths that it did not time, from sign-off runs of the timing group alone
+with release 1.1's constraints on so14's layouts; release 1.1.1's from so14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.1.1
+   * - sign-off slack rows that start at ``scan_en``, shift and capture,
+       slow and fast: partition / top
+     - none / none
+     - 1,677 / 2,134 endpoints in each mode and corner
+   * - ``scan_en`` setup at slow: partition / top / flat
+     - not timed
+     - +19.895 / +2.745 / +2.557 ns
+   * - ``scan_en`` hold at fast: partition / top / flat
+     - not timed
+     - +0.348 / +0.329 / +0.245 ns
+   * - ``scan_en`` settling at slow, flat, from the pin
+     - not timed
+     - 20.415 ns (earliest 0.435 ns at fast)
+   * - MBIST request paths, bound / worst slack at slow
+     - 9.708 / +8.964 ns
+     - 4.854 / +4.110 ns
+   * - setup at slow, func and mbist: partition / top / flat
+     - +0.345 / +0.187 / +0.187 ns
+     - the same
+   * - hold, worst: partition / top / flat
+     - +0.035 / +0.064 / +0.036 ns
+     - the same
+   * - timed endpoints: partition / top
+     - 22,186 / 27,300
+     - 25,540 / 31,568
+   * - port skew: partition / top
+     - 0.203 / 0.122 ns
+     - 0.203 / 0.545 ns
+
+The longest ``scan_en`` path runs inside each partition through a chain of
+about 45 ``sg13g2_buf_1`` repeaters to the resampler's registers; it is met,
+with the least margin of any ``scan_en`` path.
+
+Hand-off changes for chip integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The hand-off SDCs of shift and capture leave ``scan_en`` free. The
+  integration notes give the time within which it settles at every scan
+  flop (Dorado-EXC integration notes, Abutment budgets).
+- The views, pins, outline, supply taps and budgets are release 1.1's.
+
+Open items
+~~~~~~~~~~
+
+- Those of release 1.1, unchanged: the top's DRC with the deck's extra rule
+  sets has not been run on this layout, and the resampler's images stay in
+  ``signoff/pending``; nine mutants survive; the top's setup margin rests on
+  the ECO's last sizing round.
+- The scan shift simulation holds ``scan_en`` at 1 throughout, so no
+  simulation switches it; its switch is shown by timing alone.
+
+
 Release 1.1
 -----------
 

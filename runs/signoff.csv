@@ -9,14 +9,14 @@ dorado_chan,cell_area_um2,310685
 dorado_chan,core_area_um2,1.95511e+06
 dorado_chan,die_area_um2,2.01867e+06
 dorado_chan,excepted_endpoints,12
-dorado_chan,exceptions,14
+dorado_chan,exceptions,12
 dorado_chan,hold_slack_ns,0.034596
 dorado_chan,max_delays_ns,9.708
 dorado_chan,period_ns,9.708
 dorado_chan,power_mw,26.4378
 dorado_chan,setup_slack_ns,0.344565
 dorado_chan,synth_cells,20866
-dorado_chan,timed_endpoints,22186
+dorado_chan,timed_endpoints,25540
 dorado_chan,wire_length_um,1.31496e+06
 dorado_chan-mbist,bench_load_from_ns,252389
 dorado_chan-mbist,bench_load_to_ns,452373
@@ -28,14 +28,14 @@ dorado_chan-mbist,cell_area_um2,310685
 dorado_chan-mbist,core_area_um2,1.95511e+06
 dorado_chan-mbist,die_area_um2,2.01867e+06
 dorado_chan-mbist,excepted_endpoints,12
-dorado_chan-mbist,exceptions,14
+dorado_chan-mbist,exceptions,12
 dorado_chan-mbist,hold_slack_ns,0.034596
 dorado_chan-mbist,max_delays_ns,9.708
 dorado_chan-mbist,period_ns,9.708
 dorado_chan-mbist,power_mw,24.1579
 dorado_chan-mbist,setup_slack_ns,0.344565
 dorado_chan-mbist,synth_cells,20866
-dorado_chan-mbist,timed_endpoints,22186
+dorado_chan-mbist,timed_endpoints,25540
 dorado_chan-mbist,wire_length_um,1.31496e+06
 dorado_exc,bench_load_from_ns,252389
 dorado_exc,bench_load_to_ns,452373
@@ -46,13 +46,13 @@ dorado_exc,bench_out_msps,48.0036
 dorado_exc,cell_area_um2,360969
 dorado_exc,core_area_um2,1.06683e+07
 dorado_exc,die_area_um2,1.08637e+07
-dorado_exc,excepted_endpoints,812
-dorado_exc,exceptions,18
+dorado_exc,excepted_endpoints,832
+dorado_exc,exceptions,17
 dorado_exc,hold_slack_ns,0.064104
-dorado_exc,max_delays_ns,9.708
+dorado_exc,max_delays_ns,14.562
 dorado_exc,period_ns,9.708
 dorado_exc,power_mw,132.131
 dorado_exc,setup_slack_ns,0.186842
 dorado_exc,synth_cells,16058
-dorado_exc,timed_endpoints,27300
+dorado_exc,timed_endpoints,31568
 dorado_exc,wire_length_um,1.83869e+06

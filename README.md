@@ -24,6 +24,22 @@ of the earlier runs chan-route-6 and exc-route-4 are in
 
 ## Status
 
+**Release 1.1.1** (`doc/release_notes.rst`): release 1.1's layouts, with
+`scan_en` timed in shift and capture and the MBIST request's five
+synchronizer paths bounded by half a core period. One `make signoff` from a
+fresh clone, run so14 at commit 69dd13c, exited 0 with all fourteen steps
+passing (`runs/signoff_6.rst`): SIGNOFF PASS at both levels in the whole
+runs (28 and 30 checks; `lock` reads N/A in a clone without the locked
+folder, and `signoff lock` passes in the project), the release runs (29 and
+31) and the partition's MBIST window (28), and FLAT PASS. Its GDS of both
+levels equal release 1.1's (`make gds-check`), so every layout figure and
+picture below is so13's and stands. `scan_en`: setup +2.557 ns and hold
++0.245 ns in flat timing; it settles at every scan flop within 20.415 ns of
+the pin at slow. MBIST request paths: worst slack +4.110 ns against 4.854 ns.
+`make signoff` no longer runs release 1.2's ECO; `make signoff-eco` does,
+and the ECO's figures below were signed off at 4d6ec40 with the constraints
+before this change.
+
 **Release 1.1** (`doc/release_notes.rst`), the clock trees of both levels
 rebuilt at 103 MHz. One `make signoff` from a fresh clone with an empty
 build folder, run so13 at commit 9cf9fe0, built both levels and gave
@@ -233,7 +249,7 @@ need ImageMagick.
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and an SDC per mode and corner for both levels in `build/handoff`, then `make handoff-check` |
 | `make handoff-check` | times the hand-off set alone in plain `sta`, setup at slow and hold at fast in every mode, against the whole runs' worst slacks |
 | `make drc-extra` | the top's DRC with the deck's extra rule sets, alone, with its own output folder |
-| `make signoff` | every level from the checkout to GDS, the whole and release `signoff run` of both, the MBIST windows, the project's own scripts and the hand-off views, then the same for release 1.2's ECO; it exits 0 only when every step passes, takes hours and does not run in CI |
+| `make signoff` | every level from the checkout to GDS, the whole and release `signoff run` of both, the MBIST windows, the project's own scripts and the hand-off views; it exits 0 only when every step passes, takes hours and does not run in CI |
 | `make release-run` | `make signoff`, with its exit status written to `build/signoff/make_status` |
 | `make eco-src` | the copy of the sources with the ECO's patch in `build/eco/src`, and the vectors that its model writes |
 | `make eco-check-function` | the ECO's bench, the resampler's own bench, the filter and MER checks (and their failure on release 1.1's tables), mutants and coverage, in CI |
