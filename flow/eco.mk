@@ -114,10 +114,12 @@ gds-check:
 	  <(grep -v '^#' eco/frozen_gds.sha256 | cut -d' ' -f1) && echo "release 1.1's GDS rebuilt exactly"
 
 # ECO SIGN-OFF
-# make signoff-eco runs after make signoff, on its build, and is not part of it. The ECO's whole, release and
-# MBIST-window runs go from the copy's root into its own build/signoff, under the frozen runs' folder names, so
-# that the frozen targets for the gate-level checks, flat timing and the hand-off run in the copy on the ECO's
-# layouts. Its record rows are its own, under the ECO's names.
+# make signoff runs this after release 1.1.1's steps, on the same build, and its steps go into the same summary,
+# so that the exit status of make signoff covers every level of both. make signoff-eco runs it alone on a build
+# that holds release 1.1.1's final databases. The ECO's whole, release and MBIST-window runs go from the copy's
+# root into its own build/signoff, under the frozen runs' folder names, so that the frozen targets for the
+# gate-level checks, flat timing and the hand-off run in the copy on the ECO's layouts. Its record rows are its
+# own, under the ECO's names.
 ECO_SIGNOFF = cd $(ECO_SRC) && signoff run
 ECO_CHAN_WHOLE = $(ECO_SIGNOFF) signoff/dorado_chan_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/dorado_chan
 ECO_CHAN_MBIST = $(ECO_SIGNOFF) signoff/dorado_chan_eco.toml -j $(SIGNOFF_JOBS) $(MBIST_ARGS) \
@@ -132,25 +134,41 @@ ECO_EXC_MBIST = $(ECO_SIGNOFF) signoff/dorado_exc_eco.toml -j $(SIGNOFF_JOBS) --
 ECO_GATE = GATE_CHAN_DESIGN=build/flow/results/ihp-sg13g2/dorado_chan/eco/6_final.odb \
   GATE_EXC_DESIGN=build/flow/results/ihp-sg13g2/dorado_exc/eco/6_final.odb
 
-.PHONY: gds-check signoff-eco signoff-eco-chan signoff-eco-exc signoff-eco-gate
+.PHONY: gds-check signoff-eco signoff-eco-function signoff-eco-build signoff-eco-runs signoff-eco-chan-windows \
+  signoff-eco-exc signoff-eco-gate signoff-eco-alone
 
+# The copy is laid first, alone, since the function checks and the layout both read it. The function checks then
+# go beside the layout (eight cores each). Once the layout is built, the gate-level checks (a core each) go beside
+# the partition's whole run, and after it the top's runs, flat timing and the hand-off beside the partition's MBIST
+# and release runs, as in release 1.1.1's steps. The top's levels check reads the partition's whole run, and its
+# MBIST window the partition's MBIST run.
 signoff-eco:
 	@mkdir -p $(SIGNOFF_LOGS); touch $(SIGNOFF_LOGS)/summary
 	$(call signoff_step,release_1_1_gds,,$(MAKE) --no-print-directory gds-check)
-	$(call signoff_step,eco_function,,$(MAKE) --no-print-directory eco-check-function)
-	$(call signoff_step,build_eco,,$(MAKE) --no-print-directory eco-layout)
+	$(call signoff_step,build_eco_src,,$(MAKE) --no-print-directory eco-src)
+	@$(MAKE) --no-print-directory signoff-eco-function & function=$$!; \
+	$(MAKE) --no-print-directory signoff-eco-build; wait $$function
 	@$(MAKE) --no-print-directory signoff-eco-gate & gate=$$!; \
-	$(MAKE) --no-print-directory signoff-eco-chan; \
-	$(MAKE) --no-print-directory signoff-eco-exc; wait $$gate
+	$(MAKE) --no-print-directory signoff-eco-runs; wait $$gate
 
-signoff-eco-chan:
+signoff-eco-function:
+	$(call signoff_step,eco_function,,$(MAKE) --no-print-directory eco-check-function)
+
+signoff-eco-build:
+	$(call signoff_step,build_eco,,$(MAKE) --no-print-directory eco-layout)
+
+signoff-eco-runs:
 	$(call signoff_step,eco_chan,PASS,$(ECO_CHAN_WHOLE))
+	@$(MAKE) --no-print-directory signoff-eco-chan-windows & windows=$$!; \
+	$(MAKE) --no-print-directory signoff-eco-exc; wait $$windows
+
+signoff-eco-chan-windows:
 	$(call signoff_step,eco_chan_mbist,PASS,$(ECO_CHAN_MBIST))
+	$(call signoff_step,eco_exc_mbist,PARTIAL,$(ECO_EXC_MBIST))
 	$(call signoff_step,eco_chan_release,PASS,$(ECO_CHAN_RELEASE))
 
 signoff-eco-exc:
 	$(call signoff_step,eco_exc,PASS,$(ECO_EXC_WHOLE))
-	$(call signoff_step,eco_exc_mbist,PARTIAL,$(ECO_EXC_MBIST))
 	$(call signoff_step,eco_exc_release,PASS,$(ECO_EXC_RELEASE))
 	$(call signoff_step,eco_flat_timing,,$(ECO_MAKE) flat-timing)
 	$(call signoff_step,eco_handoff,,$(ECO_MAKE) handoff)
@@ -160,6 +178,16 @@ signoff-eco-gate:
 	$(call signoff_step,eco_scan_shift,,$(ECO_MAKE) scan-shift $(ECO_GATE))
 	$(call signoff_step,eco_xprop,,$(ECO_MAKE) xprop $(ECO_GATE))
 	$(call signoff_step,eco_mbist_gate,,$(ECO_MAKE) mbist-gate $(ECO_GATE))
+
+# The ECO's steps alone, with a summary of their own and an exit status that covers them.
+signoff-eco-alone:
+	@[ -z "$$CI" ] || { echo "make signoff-eco-alone takes hours and does not run in CI"; exit 1; }
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); touch $(SIGNOFF_LOGS)/summary
+	@git rev-parse HEAD > $(SIGNOFF_LOGS)/commit; git status --porcelain > $(SIGNOFF_LOGS)/changes
+	@$(MAKE) --no-print-directory signoff-eco
+	@echo; echo "make signoff-eco-alone at $$(cat $(SIGNOFF_LOGS)/commit), logs in $(SIGNOFF_LOGS)"; \
+	while read -r step word last; do printf "%-16s %-8s %s\n" "$$step" "$$word" "$$last"; done < $(SIGNOFF_LOGS)/summary; \
+	! grep -qvE '^\S+ pass' $(SIGNOFF_LOGS)/summary
 
 # The release run: make signoff with its exit status written into its own log.
 release-run:

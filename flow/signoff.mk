@@ -161,8 +161,9 @@ signoff:
 	@$(MAKE) --no-print-directory signoff-gate & gate=$$!; \
 	$(MAKE) --no-print-directory signoff-chan-release & release=$$!; \
 	$(MAKE) --no-print-directory signoff-exc-runs; wait $$gate $$release
+	@$(MAKE) --no-print-directory signoff-eco
 	@echo; echo "make signoff at $$(cat $(SIGNOFF_LOGS)/commit), logs in $(SIGNOFF_LOGS)"; \
-	while read -r step word last; do printf "%-12s %-8s %s\n" "$$step" "$$word" "$$last"; done < $(SIGNOFF_LOGS)/summary; \
+	while read -r step word last; do printf "%-16s %-8s %s\n" "$$step" "$$word" "$$last"; done < $(SIGNOFF_LOGS)/summary; \
 	! grep -qvE '^\S+ pass' $(SIGNOFF_LOGS)/summary
 
 signoff-chan-runs:
