@@ -201,8 +201,8 @@ The sample stream
 runs. Channel n is placed at 8 x ``SLOT`` MHz (modulo 48 MHz) of the raster,
 where ``SLOT`` comes from its configuration register. Slots that no running
 channel uses carry zero. If two running channels name the same slot, their
-samples add. A stopped channel contributes zero once the frames that follow
-its stop have passed (Channel start and symbol timing).
+samples add. A stopped channel contributes zero once its last y[m] has left
+the filter bank (Channel start and symbol timing).
 
 Channel start and symbol timing
 -------------------------------
@@ -228,8 +228,8 @@ the missed period.
 
 Clearing an enable bit stops that channel at once. Its FIFO is emptied, its
 computation is abandoned, and it plays zeros. After a stop the filter bank may
-take the channel's y[m] for up to three more frames. Which frame is the last
-is free. ``tready`` falls within three cycles of the stop, and a cell taken in
+take the channel's y[m] for up to three more 16 MS/s strobes. Which strobe is
+the last is free. ``tready`` falls within three cycles of the stop, and a cell taken in
 those cycles is discarded with the rest of the FIFO. A later start begins
 again at symbol 0 of frame 0 of a superframe.
 
