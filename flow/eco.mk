@@ -11,10 +11,14 @@ ECO_JOBS ?= 8
 
 .PHONY: eco-src eco-src-lay eco-bench eco-mutants eco-coverage eco-filter eco-unit eco-check-function
 
-# The copy is keyed on the content of every tracked file and the patch, as the flow's stages are.
+# The copy is keyed on the content of every tracked file and the patch, as the flow's stages are. Within make
+# signoff it is laid once, in its first step, and the later steps keep it (ECO_SRC_KEEP), since the whole runs
+# write their record into the checkout while the ECO's steps read the copy.
 eco-src:
 	@key=$$(git ls-files -z | xargs -0 sha1sum | sha1sum | cut -c1-40); \
-	if [ "$$key" = "$$(cat $(ECO_SRC)/.key 2>/dev/null)" ]; then \
+	if [ -n "$(ECO_SRC_KEEP)" ] && [ -f $(ECO_SRC)/.key ]; then \
+	  echo "eco: $(ECO_SRC) kept as laid at the start of this run"; \
+	elif [ "$$key" = "$$(cat $(ECO_SRC)/.key 2>/dev/null)" ]; then \
 	  echo "eco: $(ECO_SRC) is up to date"; \
 	else \
 	  $(MAKE) --no-print-directory eco-src-lay && echo $$key > $(ECO_SRC)/.key; \
@@ -78,11 +82,15 @@ eco-check-function: eco-bench eco-unit eco-filter eco-filter-fails eco-mutants e
 ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC)
 ECO_START = $(ECO_BUILD)/start
 
-.PHONY: eco-start eco-chan eco-exc eco-layout
+.PHONY: eco-start-chan eco-start-exc eco-chan eco-exc eco-exc-only eco-layout
 
-eco-start: eco-src
+# The partition's start is taken once the partition is built, the top's once the top is.
+eco-start-chan: eco-src
 	mkdir -p $(ECO_START)
 	cp -p $(CHAN_FINAL)/6_final.odb $(ECO_START)/dorado_chan.odb
+
+eco-start-exc: eco-src
+	mkdir -p $(ECO_START)
 	cp -p $(EXC_FINAL)/6_final.odb $(ECO_START)/dorado_exc.odb
 	cp -p $(EXC_FINAL)/6_final.sdc $(ECO_START)/dorado_exc.sdc
 	cp -p $(EXC_ROUTED)/1_2_yosys.v $(ECO_START)/dorado_exc.v
@@ -94,12 +102,17 @@ eco-start: eco-src
 ECO_RS_MAKE = $(ECO_MAKE) -f Makefile -f flow/resampler_eco.mk RS_ECO_INPUT=$(CHAN_FINAL) \
   RS_ECO_BASE_SYNTH=$(CHAN_ROUTED)/1_2_yosys.v
 
-eco-chan: eco-start
+eco-chan: eco-start-chan
 	$(ECO_RS_MAKE) rs-eco
 
 # The top: release 1.1's final database, repaired against the partition's new views by release 1.1's ECO rounds
 # (rs-eco-exc in flow/resampler_eco.mk), and merged again with the partition's new GDS.
+# eco-exc-only takes the partition's ECO as built, so that make signoff can run it while the partition's runs
+# read that layout.
 eco-exc: eco-chan
+	$(MAKE) --no-print-directory eco-exc-only
+
+eco-exc-only: eco-start-exc
 	mkdir -p $(ECO_START)/dorado_exc
 	ln -sf ../dorado_exc.odb $(ECO_START)/dorado_exc/6_final.odb
 	cp -p $(ECO_START)/dorado_exc.sdc $(ECO_START)/dorado_exc/6_final.sdc
@@ -114,12 +127,13 @@ gds-check:
 	  <(grep -v '^#' eco/frozen_gds.sha256 | cut -d' ' -f1) && echo "release 1.1's GDS rebuilt exactly"
 
 # ECO SIGN-OFF
-# make signoff runs this after release 1.1.1's steps, on the same build, and its steps go into the same summary,
-# so that the exit status of make signoff covers every level of both. make signoff-eco runs it alone on a build
-# that holds release 1.1.1's final databases. The ECO's whole, release and MBIST-window runs go from the copy's
+# make signoff runs these steps beside release 1.1.1's, on the same build, and they go into the same summary, so
+# that the exit status of make signoff covers every level of both. make signoff-eco runs them alone, with the build
+# steps that they read, into a summary of its own. The ECO's whole, release and MBIST-window runs go from the copy's
 # root into its own build/signoff, under the frozen runs' folder names, so that the frozen targets for the
 # gate-level checks, flat timing and the hand-off run in the copy on the ECO's layouts. Its record rows are its
-# own, under the ECO's names.
+# own, under the ECO's names. The copy is laid first, alone, since the function checks and the layout both read
+# it. The top's levels check reads the partition's whole run, and its MBIST window the partition's MBIST run.
 ECO_SIGNOFF = cd $(ECO_SRC) && signoff run
 ECO_CHAN_WHOLE = $(ECO_SIGNOFF) signoff/dorado_chan_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/dorado_chan
 ECO_CHAN_MBIST = $(ECO_SIGNOFF) signoff/dorado_chan_eco.toml -j $(SIGNOFF_JOBS) $(MBIST_ARGS) \
@@ -133,61 +147,70 @@ ECO_EXC_MBIST = $(ECO_SIGNOFF) signoff/dorado_exc_eco.toml -j $(SIGNOFF_JOBS) --
   ! grep -n "are estimates" build/signoff/dorado_exc.mbist/report.json
 ECO_GATE = GATE_CHAN_DESIGN=build/flow/results/ihp-sg13g2/dorado_chan/eco/6_final.odb \
   GATE_EXC_DESIGN=build/flow/results/ihp-sg13g2/dorado_exc/eco/6_final.odb
+ECO_STEP_MAKE = $(STEP_MAKE) ECO_SRC_KEEP=1
+ECO_COPY_MAKE = $(STEP_MAKE) -C $(ECO_SRC)
 
-.PHONY: gds-check signoff-eco signoff-eco-function signoff-eco-build signoff-eco-runs signoff-eco-chan-windows \
-  signoff-eco-exc signoff-eco-gate signoff-eco-alone
+# The ECO's steps of SIGNOFF_ORDER, with the two build steps that they read.
+ECO_ORDER = $(filter build_chan build_exc build_eco% release_1_1_gds eco_%,$(SIGNOFF_ORDER))
 
-# The copy is laid first, alone, since the function checks and the layout both read it. The function checks then
-# go beside the layout (eight cores each). Once the layout is built, the gate-level checks (a core each) go beside
-# the partition's whole run, and after it the top's runs, flat timing and the hand-off beside the partition's MBIST
-# and release runs, as in release 1.1.1's steps. The top's levels check reads the partition's whole run, and its
-# MBIST window the partition's MBIST run.
+.PHONY: gds-check signoff-eco
+
 signoff-eco:
-	@mkdir -p $(SIGNOFF_LOGS); touch $(SIGNOFF_LOGS)/summary
-	$(call signoff_step,release_1_1_gds,,$(MAKE) --no-print-directory gds-check)
-	$(call signoff_step,build_eco_src,,$(MAKE) --no-print-directory eco-src)
-	@$(MAKE) --no-print-directory signoff-eco-function & function=$$!; \
-	$(MAKE) --no-print-directory signoff-eco-build; wait $$function
-	@$(MAKE) --no-print-directory signoff-eco-gate & gate=$$!; \
-	$(MAKE) --no-print-directory signoff-eco-runs; wait $$gate
+	$(call signoff_graph,signoff-eco,$(ECO_ORDER))
 
-signoff-eco-function:
-	$(call signoff_step,eco_function,,$(MAKE) --no-print-directory eco-check-function)
-
-signoff-eco-build:
-	$(call signoff_step,build_eco,,$(MAKE) --no-print-directory eco-layout)
-
-signoff-eco-runs:
+$(SIGNOFF_DONE)/release_1_1_gds: $(SIGNOFF_DONE)/build_exc
+	$(call signoff_step,release_1_1_gds,,$(STEP_MAKE) gds-check)
+	@touch $@
+$(SIGNOFF_DONE)/build_eco_src:
+	$(call signoff_step,build_eco_src,,$(STEP_MAKE) eco-src)
+	@touch $@
+$(SIGNOFF_DONE)/eco_function: $(SIGNOFF_DONE)/build_eco_src
+	$(call signoff_step,eco_function,,$(ECO_STEP_MAKE) eco-check-function)
+	@touch $@
+# The partition's ECO starts once release 1.1.1's partition is built, beside the top's build.
+$(SIGNOFF_DONE)/build_eco_chan: $(SIGNOFF_DONE)/build_chan $(SIGNOFF_DONE)/build_eco_src
+	$(call signoff_step,build_eco_chan,,$(ECO_STEP_MAKE) eco-chan)
+	@touch $@
+$(SIGNOFF_DONE)/build_eco_exc: $(SIGNOFF_DONE)/build_exc $(SIGNOFF_DONE)/build_eco_chan
+	$(call signoff_step,build_eco_exc,,$(ECO_STEP_MAKE) eco-exc-only)
+	@touch $@
+$(SIGNOFF_DONE)/eco_chan: $(SIGNOFF_DONE)/build_eco_chan
 	$(call signoff_step,eco_chan,PASS,$(ECO_CHAN_WHOLE))
-	@$(MAKE) --no-print-directory signoff-eco-chan-windows & windows=$$!; \
-	$(MAKE) --no-print-directory signoff-eco-exc; wait $$windows
-
-signoff-eco-chan-windows:
+	@touch $@
+$(SIGNOFF_DONE)/eco_chan_mbist: $(SIGNOFF_DONE)/eco_chan
 	$(call signoff_step,eco_chan_mbist,PASS,$(ECO_CHAN_MBIST))
-	$(call signoff_step,eco_exc_mbist,PARTIAL,$(ECO_EXC_MBIST))
+	@touch $@
+$(SIGNOFF_DONE)/eco_chan_release: $(SIGNOFF_DONE)/eco_chan_mbist
 	$(call signoff_step,eco_chan_release,PASS,$(ECO_CHAN_RELEASE))
-
-signoff-eco-exc:
+	@touch $@
+# The whole runs write the copy's runs/signoff.csv one at a time.
+$(SIGNOFF_DONE)/eco_exc: $(SIGNOFF_DONE)/build_eco_exc $(SIGNOFF_DONE)/eco_chan_mbist
 	$(call signoff_step,eco_exc,PASS,$(ECO_EXC_WHOLE))
+	@touch $@
+$(SIGNOFF_DONE)/eco_exc_mbist: $(SIGNOFF_DONE)/build_eco_exc $(SIGNOFF_DONE)/eco_chan_mbist
+	$(call signoff_step,eco_exc_mbist,PARTIAL,$(ECO_EXC_MBIST))
+	@touch $@
+$(SIGNOFF_DONE)/eco_exc_release: $(SIGNOFF_DONE)/eco_exc
 	$(call signoff_step,eco_exc_release,PASS,$(ECO_EXC_RELEASE))
-	$(call signoff_step,eco_flat_timing,,$(ECO_MAKE) flat-timing)
-	$(call signoff_step,eco_handoff,,$(ECO_MAKE) handoff)
-
-signoff-eco-gate:
-	$(call signoff_step,eco_floorplan,,$(ECO_MAKE) floorplan-final)
-	$(call signoff_step,eco_scan_shift,,$(ECO_MAKE) scan-shift $(ECO_GATE))
-	$(call signoff_step,eco_xprop,,$(ECO_MAKE) xprop $(ECO_GATE))
-	$(call signoff_step,eco_mbist_gate,,$(ECO_MAKE) mbist-gate $(ECO_GATE))
-
-# The ECO's steps alone, with a summary of their own and an exit status that covers them.
-signoff-eco-alone:
-	@[ -z "$$CI" ] || { echo "make signoff-eco-alone takes hours and does not run in CI"; exit 1; }
-	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); touch $(SIGNOFF_LOGS)/summary
-	@git rev-parse HEAD > $(SIGNOFF_LOGS)/commit; git status --porcelain > $(SIGNOFF_LOGS)/changes
-	@$(MAKE) --no-print-directory signoff-eco
-	@echo; echo "make signoff-eco-alone at $$(cat $(SIGNOFF_LOGS)/commit), logs in $(SIGNOFF_LOGS)"; \
-	while read -r step word last; do printf "%-16s %-8s %s\n" "$$step" "$$word" "$$last"; done < $(SIGNOFF_LOGS)/summary; \
-	! grep -qvE '^\S+ pass' $(SIGNOFF_LOGS)/summary
+	@touch $@
+$(SIGNOFF_DONE)/eco_flat_timing: $(SIGNOFF_DONE)/eco_exc
+	$(call signoff_step,eco_flat_timing,,$(ECO_COPY_MAKE) flat-timing)
+	@touch $@
+$(SIGNOFF_DONE)/eco_handoff: $(SIGNOFF_DONE)/eco_exc
+	$(call signoff_step,eco_handoff,,$(ECO_COPY_MAKE) handoff)
+	@touch $@
+$(SIGNOFF_DONE)/eco_floorplan: $(SIGNOFF_DONE)/build_eco_exc
+	$(call signoff_step,eco_floorplan,,$(ECO_COPY_MAKE) floorplan-final)
+	@touch $@
+$(SIGNOFF_DONE)/eco_scan_shift: $(SIGNOFF_DONE)/eco_floorplan
+	$(call signoff_step,eco_scan_shift,,$(ECO_COPY_MAKE) scan-shift $(ECO_GATE))
+	@touch $@
+$(SIGNOFF_DONE)/eco_xprop: $(SIGNOFF_DONE)/eco_scan_shift
+	$(call signoff_step,eco_xprop,,$(ECO_COPY_MAKE) xprop $(ECO_GATE))
+	@touch $@
+$(SIGNOFF_DONE)/eco_mbist_gate: $(SIGNOFF_DONE)/eco_xprop
+	$(call signoff_step,eco_mbist_gate,,$(ECO_COPY_MAKE) mbist-gate $(ECO_GATE))
+	@touch $@
 
 # The release run: make signoff with its exit status written into its own log.
 release-run:

@@ -1,5 +1,4 @@
-.PHONY: signoff signoff-chan-runs signoff-chan-release signoff-exc-build signoff-exc-runs signoff-gate flat-timing handoff handoff-check \
-  power-mbist signoff-mbist floorplan-final drc-extra gds-digest clock-power clock-pictures
+.PHONY: flat-timing handoff handoff-check power-mbist signoff-mbist floorplan-final drc-extra gds-digest clock-power clock-pictures
 
 # FLAT TIMING
 # Both levels at once, from the final netlists and parasitics of the whole sign-off runs. The script's settings
@@ -102,17 +101,23 @@ handoff-check:
 
 # WHOLE SIGN-OFF
 # Every level is built from the checkout to GDS, signed off whole, released and checked by the project's own
-# scripts on the final layouts, first release 1.1's frozen design and then release 1.2's ECO on it (flow/eco.mk).
-# It takes hours and stays out of CI. A failed step does not stop the next ones, except that nothing is judged
-# without a finished build. The whole runs sign off the full-load window. The
-# partition's all-macro MBIST window is a whole run of its own under the name dorado_chan-mbist, so that its record
-# holds that window's figures, and the top's MBIST window, a run of the power and ir checks, takes the partition's
-# power from its report. The top takes a partition's power only from a run that read the partition's GDS, which a
-# run of the power and ir checks alone does not.
+# scripts on the final layouts: release 1.1.1's design and release 1.2's ECO on it (flow/eco.mk). It takes hours
+# and stays out of CI. Each step is a target of its own, with the steps that it reads as prerequisites, and make
+# runs up to SIGNOFF_STEPS of them side by side, so the ECO's function checks go beside the partition's build, the
+# ECO's layout beside the top's, and each level's runs as soon as its layout is built. A failed step does not
+# stop the others, except that nothing is judged once a build step has failed. The whole runs sign off the
+# full-load window. The partition's all-macro MBIST window is a whole run of its own under the name
+# dorado_chan-mbist, so that its record holds that window's figures, and the top's MBIST window, a run of the
+# power and ir checks, takes the partition's power from its report. The top takes a partition's power only from a
+# run that read the partition's GDS, which a run of the power and ir checks alone does not.
 SIGNOFF_JOBS ?= 7
+SIGNOFF_STEPS ?= 4
 # The whole runs write their figures to runs/signoff.csv.
 SIGNOFF_RECORD ?= --record
 SIGNOFF_LOGS = $(SIGNOFF_OUT)/make
+SIGNOFF_DONE = $(SIGNOFF_LOGS)/done
+# A step's own make runs its recipes one at a time, as the flow has always run them.
+STEP_MAKE = $(MAKE) -j1 --no-print-directory
 MBIST_ARGS = -D power_run=mbist -D power_mode=mbist -D power_window=mbist
 CHAN_MBIST = signoff run signoff/dorado_chan.toml -j $(SIGNOFF_JOBS) $(MBIST_ARGS) -D run_name=dorado_chan-mbist \
   $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/dorado_chan.mbist
@@ -130,7 +135,7 @@ GATE_FINAL = GATE_CHAN_DESIGN=$(CHAN_FINAL)/6_final.odb GATE_EXC_DESIGN=$(EXC_LA
 # sign-off run, its last line gives that verdict with nothing open. The summary keeps each step's word and the
 # last line that it printed. Nothing is judged once a build step has failed.
 define signoff_step
-@echo "== $(1)"; \
+@echo "== $(1) $$(date +%H:%M)"; \
 if grep -q '^build_\S* [^p]' $(SIGNOFF_LOGS)/summary; then \
   echo "$(1) skipped" >> $(SIGNOFF_LOGS)/summary; \
 else \
@@ -144,50 +149,82 @@ else \
     word=FAIL; \
   fi; \
   echo "$(1) $$word $$last" >> $(SIGNOFF_LOGS)/summary; \
-  echo "$(1) $$word $$last"; \
+  echo "$(1) $$word $$(date +%H:%M) $$last"; \
 fi
 endef
 
-# The partition's runs go beside the top's build. After that the top's runs and the hand-off go on about half of the
-# cores, the partition's release run and the top's MBIST window on the other half, and the gate-level checks, which
-# take a core each, beside them.
+# $(1) goal, $(2) its steps in the order that the summary lists them. The summary is printed in that order, and
+# the exit status is 0 only when every step has a line and every line passes.
+define signoff_graph
+@[ -z "$$CI" ] || { echo "make $(1) takes hours and does not run in CI"; exit 1; }
+@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_DONE); touch $(SIGNOFF_LOGS)/summary
+@git rev-parse HEAD > $(SIGNOFF_LOGS)/commit; git status --porcelain > $(SIGNOFF_LOGS)/changes
+@$(MAKE) --no-print-directory -k -j $(SIGNOFF_STEPS) $(addprefix $(SIGNOFF_DONE)/,$(2)) || true
+@echo; echo "make $(1) at $$(cat $(SIGNOFF_LOGS)/commit), logs in $(SIGNOFF_LOGS)"; \
+missing=0; \
+for step in $(2); do \
+  line=$$(grep -m1 "^$$step " $(SIGNOFF_LOGS)/summary) || { line="$$step MISSING"; missing=1; }; \
+  read -r name word last <<< "$$line"; printf "%-16s %-8s %s\n" "$$name" "$$word" "$$last"; \
+done; \
+[ $$missing -eq 0 ] && ! grep -qvE '^\S+ pass' $(SIGNOFF_LOGS)/summary
+endef
+
+# The steps in the order in which make takes them up when several are ready: the builds and the chain that ends in
+# the ECO's top first, the gate-level checks, which take a core each for about an hour, last.
+SIGNOFF_ORDER = build_chan build_eco_src build_exc build_eco_chan eco_function dorado_chan chan_mbist eco_chan \
+  eco_chan_mbist release_1_1_gds build_eco_exc eco_exc dorado_exc eco_exc_release eco_flat_timing eco_handoff \
+  exc_release flat_timing handoff exc_mbist eco_exc_mbist chan_release eco_chan_release floorplan scan_shift xprop \
+  mbist_gate eco_floorplan eco_scan_shift eco_xprop eco_mbist_gate
+
+.PHONY: signoff
 signoff:
-	@[ -z "$$CI" ] || { echo "make signoff takes hours and does not run in CI"; exit 1; }
-	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); touch $(SIGNOFF_LOGS)/summary
-	@git rev-parse HEAD > $(SIGNOFF_LOGS)/commit; git status --porcelain > $(SIGNOFF_LOGS)/changes
-	$(call signoff_step,build_chan,,$(MAKE) --no-print-directory flow-chan-views)
-	@$(MAKE) --no-print-directory signoff-chan-runs & chan=$$!; \
-	$(MAKE) --no-print-directory signoff-exc-build; wait $$chan
-	@$(MAKE) --no-print-directory signoff-gate & gate=$$!; \
-	$(MAKE) --no-print-directory signoff-chan-release & release=$$!; \
-	$(MAKE) --no-print-directory signoff-exc-runs; wait $$gate $$release
-	@$(MAKE) --no-print-directory signoff-eco
-	@echo; echo "make signoff at $$(cat $(SIGNOFF_LOGS)/commit), logs in $(SIGNOFF_LOGS)"; \
-	while read -r step word last; do printf "%-16s %-8s %s\n" "$$step" "$$word" "$$last"; done < $(SIGNOFF_LOGS)/summary; \
-	! grep -qvE '^\S+ pass' $(SIGNOFF_LOGS)/summary
+	$(call signoff_graph,signoff,$(SIGNOFF_ORDER))
 
-signoff-chan-runs:
+# Release 1.1.1's steps
+$(SIGNOFF_DONE)/build_chan:
+	$(call signoff_step,build_chan,,$(STEP_MAKE) flow-chan-views)
+	@touch $@
+$(SIGNOFF_DONE)/dorado_chan: $(SIGNOFF_DONE)/build_chan
 	$(call signoff_step,dorado_chan,PASS,signoff run signoff/dorado_chan.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD))
+	@touch $@
+$(SIGNOFF_DONE)/chan_mbist: $(SIGNOFF_DONE)/dorado_chan
 	$(call signoff_step,chan_mbist,PASS,$(CHAN_MBIST))
-
-signoff-exc-build:
-	$(call signoff_step,build_exc,,$(MAKE) --no-print-directory flow-exc-eco)
-
-signoff-exc-runs:
-	$(call signoff_step,dorado_exc,PASS,signoff run signoff/dorado_exc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD))
-	$(call signoff_step,exc_release,PASS,$(EXC_RELEASE))
-	$(call signoff_step,flat_timing,,$(MAKE) --no-print-directory flat-timing)
-	$(call signoff_step,handoff,,$(MAKE) --no-print-directory handoff)
-
-signoff-chan-release:
+	@touch $@
+$(SIGNOFF_DONE)/chan_release: $(SIGNOFF_DONE)/chan_mbist
 	$(call signoff_step,chan_release,PASS,$(CHAN_RELEASE))
+	@touch $@
+$(SIGNOFF_DONE)/build_exc: $(SIGNOFF_DONE)/build_chan
+	$(call signoff_step,build_exc,,$(STEP_MAKE) flow-exc-eco)
+	@touch $@
+$(SIGNOFF_DONE)/exc_mbist: $(SIGNOFF_DONE)/chan_mbist $(SIGNOFF_DONE)/build_exc
 	$(call signoff_step,exc_mbist,PARTIAL,$(EXC_MBIST))
-
-signoff-gate:
-	$(call signoff_step,floorplan,,$(MAKE) --no-print-directory floorplan-final)
-	$(call signoff_step,scan_shift,,$(MAKE) --no-print-directory scan-shift $(GATE_FINAL))
-	$(call signoff_step,xprop,,$(MAKE) --no-print-directory xprop $(GATE_FINAL))
-	$(call signoff_step,mbist_gate,,$(MAKE) --no-print-directory mbist-gate $(GATE_FINAL))
+	@touch $@
+# The whole runs write runs/signoff.csv one at a time, and the top's levels check reads the partition's whole run.
+$(SIGNOFF_DONE)/dorado_exc: $(SIGNOFF_DONE)/build_exc $(SIGNOFF_DONE)/chan_mbist
+	$(call signoff_step,dorado_exc,PASS,signoff run signoff/dorado_exc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD))
+	@touch $@
+$(SIGNOFF_DONE)/exc_release: $(SIGNOFF_DONE)/dorado_exc
+	$(call signoff_step,exc_release,PASS,$(EXC_RELEASE))
+	@touch $@
+$(SIGNOFF_DONE)/flat_timing: $(SIGNOFF_DONE)/dorado_exc
+	$(call signoff_step,flat_timing,,$(STEP_MAKE) flat-timing)
+	@touch $@
+$(SIGNOFF_DONE)/handoff: $(SIGNOFF_DONE)/dorado_exc
+	$(call signoff_step,handoff,,$(STEP_MAKE) handoff)
+	@touch $@
+# The gate-level checks take a core each, one after another.
+$(SIGNOFF_DONE)/floorplan: $(SIGNOFF_DONE)/build_exc
+	$(call signoff_step,floorplan,,$(STEP_MAKE) floorplan-final)
+	@touch $@
+$(SIGNOFF_DONE)/scan_shift: $(SIGNOFF_DONE)/floorplan
+	$(call signoff_step,scan_shift,,$(STEP_MAKE) scan-shift $(GATE_FINAL))
+	@touch $@
+$(SIGNOFF_DONE)/xprop: $(SIGNOFF_DONE)/scan_shift
+	$(call signoff_step,xprop,,$(STEP_MAKE) xprop $(GATE_FINAL))
+	@touch $@
+$(SIGNOFF_DONE)/mbist_gate: $(SIGNOFF_DONE)/xprop
+	$(call signoff_step,mbist_gate,,$(STEP_MAKE) mbist-gate $(GATE_FINAL))
+	@touch $@
 
 # MBIST POWER
 power-mbist:
