@@ -249,7 +249,7 @@ Hand-off views
 ``make handoff`` writes the views of both levels into ``build/handoff``, one
 folder for each level, from the layouts and parasitics of the whole sign-off
 runs. It rebuilds nothing, so the views always match the signed-off
-layouts. ``make signoff`` runs it last.
+layouts. ``make signoff`` runs it once the top's whole run is done.
 
 .. list-table::
    :header-rows: 1

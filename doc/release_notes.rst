@@ -1,6 +1,29 @@
 Dorado-EXC release notes
 ========================
 
+Since release 1.1.1 (not released)
+-----------------------------------
+
+- ``make signoff`` signs off release 1.1.1 and release 1.2's ECO on it, in
+  one summary whose exit status covers every level of both. Its steps form a
+  graph that make runs up to four at a time (``SIGNOFF_STEPS``): the ECO's
+  function checks beside the partition's build, the ECO's layout beside the
+  top's, and each level's sign-off runs as soon as its layout is built.
+  ``make signoff-eco`` runs the ECO's steps with the two build steps that
+  they read. While the ECO's listed clock-spread miss stands
+  (``flat_clock_spread`` in its pending list), its flat-timing step fails
+  and ``make signoff`` exits 1.
+- The ECO's layouts are signed off with release 1.1.1's constraints (run
+  so15, ``runs/signoff_7.rst``): SIGNOFF PASS at both levels in the whole,
+  release and MBIST-window runs. ``scan_en`` in flat timing: setup
+  +1.163 ns at slow at ``u_chan3/u_resampler/history[219]``, 21.645 ns after
+  the pin (release 1.1.1: +2.557 ns, 20.415 ns), hold +0.244 ns at fast
+  (+0.245 ns). The MBIST request's five paths: +4.110 ns at slow and
+  +4.564 ns at fast against 4.854 ns, as in release 1.1.1. Port skew in
+  shift and capture at slow: partition 0.888 ns (the resampler's result
+  registers, scheduled 0.8 ns late), top 0.542 ns, against 1.2 ns. The
+  hand-off check passes on the ECO (16 of 16 sessions within 5 ps).
+
 Release 1.1.1
 -------------
 
@@ -27,9 +50,9 @@ What changed
 - ``make flat-timing`` reports ``scan_en``'s settling time in shift and
   capture and the five request paths in func and mbist, and errs where a
   session lacks them.
-- ``make signoff`` signs off the released design alone. Release 1.2's ECO on
-  release 1.1 is signed off by ``make signoff-eco``, on the build that
-  ``make signoff`` leaves.
+- At this release ``make signoff`` signed off the released design alone,
+  and ``make signoff-eco`` release 1.2's ECO on the build that it left. Since
+  then ``make signoff`` runs both (Since release 1.1.1, above).
 - The interface document and the integration notes settle eleven cases in
   which they were silent or disagreed, among them what clearing start does
   after a finished test, that a TMS reset leaves MBIST_CTRL alone, that

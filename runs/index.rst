@@ -831,6 +831,17 @@ only, without macros or partitions.
      - 0.362
      - not counted
      - ``resampler_eco_3.rst``
+   * - so15
+     - ebfa9a5
+     - make signoff-eco-alone from a fresh clone on so14's build: the ECO's layouts rebuilt and signed off with release 1.1.1's constraints; both levels SIGNOFF PASS whole, release and MBIST window; flat timing misses only the listed clock-spread targets
+     - 0.270 partition, 0.180 top
+     - 0
+     - 0.059 partition, 0.043 top
+     - 0
+     - 0
+     - 0.330 partition, 0.362 top
+     - 24,490 partition, 23,614 top (placed)
+     - ``signoff_7.rst``
 
 The sizing-exc row gives the first setting, ``FB_TAPS`` = 4, and the
 sizing-exc-flow row the final one, ``FB_TAPS`` = 3. The hold of
@@ -852,3 +863,4 @@ Those of chan-route-12 come from a whole sign-off run that was not recorded, and
 Those of so9 to so11 come from the whole sign-off runs of ``make signoff``, whose figures were not committed to ``signoff.csv`` since no run is a release; their cell counts leave out fill, decap, tap and antenna diode cells. Those of so13, the run of release 1.1, come from its whole sign-off runs, and its figures are those of ``signoff.csv``; its cell counts are counted as so11's.
 Those of chan-101r come from its ECO's check round and sign-off's power and ir checks. Those of chan-eco-1 to chan-eco-5 come from the ECO's own timing sessions (on the global-route estimate, or on our extraction where marked), and those of chan-eco-6 from the whole sign-off run of ``signoff/dorado_chan_eco.toml`` on its final database; area is the floorplan check's cell area, with the utilization in brackets. Those of chan-eco-7a to chan-eco-7h come from the ECO's own timing sessions on the global-route estimate, with the area after the repair stage; those of chan-eco-7i from its final stage's check round, those of chan-eco-7l from the whole sign-off run given in its record, those of chan-eco-7m from a sign-off run of six checks, and those of chan-eco-7n from the repair stage's placement estimate.
 Those of so14, the run of release 1.1.1 (``signoff_6.rst``), are so13's, since its GDS of both levels equal so13's.
+Those of so15 (``signoff_7.rst``) come from the ECO's whole sign-off runs; its area is sign-off's cell area in mm2, and its cell counts are sign-off's placed cells.

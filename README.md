@@ -24,6 +24,22 @@ of the earlier runs chan-route-6 and exc-route-4 are in
 
 ## Status
 
+**Since release 1.1.1** (not released): `make signoff` runs release 1.2's
+ECO again together with release 1.1.1's steps, into one summary whose exit
+status covers every level of both. Its steps form a graph that make runs up
+to four at a time, so the ECO's function checks go beside the partition's
+build, the ECO's layout beside the top's, and each level's sign-off runs as
+soon as its layout is built. The ECO's layouts are signed off with release
+1.1.1's constraints by run so15, `make signoff-eco-alone` at commit ebfa9a5
+on the build of so14 (release 1.1.1's layouts): SIGNOFF PASS at both levels
+in the whole, release and MBIST-window runs, and every other step passes
+except the ECO's flat timing, which misses only the listed clock-spread
+targets (`runs/signoff_7.rst`, figures in the ECO's table below). So15 is
+not one `make signoff`: release 1.1.1's steps are so14's, at commit
+69dd13c, whose level inputs and constraints are the same.
+One `make release-run` from a fresh clone at one commit that runs both
+has not finished yet.
+
 **Release 1.1.1** (`doc/release_notes.rst`): release 1.1's layouts, with
 `scan_en` timed in shift and capture and the MBIST request's five
 synchronizer paths bounded by half a core period. One `make signoff` from a
@@ -32,13 +48,12 @@ passing (`runs/signoff_6.rst`): SIGNOFF PASS at both levels in the whole
 runs (28 and 30 checks; `lock` reads N/A in a clone without the locked
 folder, and `signoff lock` passes in the project), the release runs (29 and
 31) and the partition's MBIST window (28), and FLAT PASS. Its GDS of both
-levels equal release 1.1's (`make gds-check`), so every layout figure and
-picture below is so13's and stands. `scan_en`: setup +2.557 ns and hold
+levels equal release 1.1's (`make gds-check`), so the pictures below are
+so13's, and so are the table's figures except the clock latency and port
+skew row, which gives so14's: with `scan_en` timed, shift and capture have
+port registers of their own. `scan_en`: setup +2.557 ns and hold
 +0.245 ns in flat timing; it settles at every scan flop within 20.415 ns of
 the pin at slow. MBIST request paths: worst slack +4.110 ns against 4.854 ns.
-`make signoff` no longer runs release 1.2's ECO; `make signoff-eco` does,
-and the ECO's figures below were signed off at 4d6ec40 with the constraints
-before this change.
 
 **Release 1.1** (`doc/release_notes.rst`), the clock trees of both levels
 rebuilt at 103 MHz. One `make signoff` from a fresh clone with an empty
@@ -80,7 +95,7 @@ Release 1.0.1 stays buildable from its commit, 2f51c39.
 | hand-off SDCs | plain SDC, worst slacks in plain `sta` within 5 ps of the whole runs | 16 of 16 sessions, every difference 0.0 ps | `make handoff-check` |
 | slew, capacitance, fanout | Liberty limits, fanout 8 | met at both levels | signoff electrical |
 | clock slew | 150 ps | partition 93.4 ps, top 89.8 ps | signoff clocks |
-| clock latency and port skew | ports within 500 ps (top 3% with macros) | partition mean 1.73 ns, port skew 0.203 ns; top `clk_core` mean 3.43 ns, port skew 0.122 ns, `clk_axi` 0.154 ns (at most 0.582) | signoff clocks |
+| clock latency and port skew | port registers within 3% of the period or 500 ps of the mean, whichever is larger, at a level with macros | partition mean 1.73 ns, port skew 0.203 ns in every mode (at most 0.5 ns in func and mbist, 1.2 ns in shift and capture); top `clk_core` mean 3.43 ns, port skew 0.122 ns in func and mbist (at most 0.5) and 0.545 ns in shift and capture, where `scan_en` makes 2,135 registers port registers (at most 1.2, 3% of the 40 ns test period), `clk_axi` 0.154 ns (at most 0.582); all at slow, so14 | signoff clocks |
 | partition cells | 17,000 planned | 20,866 at synthesis, 23,705 routed (+82 antenna diodes) | signoff size, `runs/signoff_5.rst` |
 | top cells (`FB_TAPS` = 3) | 16,000 planned, at most 32,000 | 16,058 at synthesis, 21,482 placed, 23,088 routed (+449 antenna diodes) | signoff size, `runs/signoff_5.rst` |
 | partition utilization at the final database | 52% within 2 points | 50.9% | own floorplan check |
@@ -133,7 +148,7 @@ model, table generator and the resampler's own bench are the patch
 `build/eco/src`. The new filter has 98 taps (14 a phase) on five multiplier
 lanes sized to their taps.
 
-| figure (release 1.2 target) | release 1.1 | ECO so far | where |
+| figure (release 1.2 target) | release 1.1.1 (release 1.1's layouts) | ECO | where |
 |---|---|---|---|
 | resampler images, at least 50 dB down | 22.38 dB | 51.27 dB | `make eco-filter` |
 | passband ripple, at most 0.2 dB | 2.375 dB | 0.179 dB | `make eco-filter` |
@@ -148,23 +163,30 @@ lanes sized to their taps.
 | top `[frozen]`: ports, pins, pin order, outline, logic, placement | | passes, no exception; 68 cells added, none moved, removed or resized | signoff frozen |
 | partition whole, release and MBIST-window runs | SIGNOFF PASS | SIGNOFF PASS (29, 30 and 29 checks) | `signoff run` in the copy |
 | top whole and release runs | SIGNOFF PASS | SIGNOFF PASS (31 and 32 checks) | `signoff run` in the copy |
-| flat timing, setup func and mbist at slow, at least +0.15 ns; hold | +0.187 ns; hold met | +0.180 ns; hold +0.043 ns (fast), +0.094 ns (slow); shift and capture +2.089 ns | `make flat-timing` |
+| flat timing, setup func and mbist at slow, at least +0.15 ns; hold | +0.187 ns; hold met | +0.180 ns; hold +0.043 ns (fast), +0.094 ns (slow); shift and capture +1.163 ns (the `scan_en` path below) | `make flat-timing` |
+| `scan_en` in flat timing, shift and capture: setup at slow / hold at fast | +2.557 ns at `u_chan3/u_resampler/low_q[17]` / +0.245 ns | +1.163 ns at `u_chan3/u_resampler/history[219]` / +0.244 ns at `u_fb/chain_b_re[133]` | `make flat-timing` |
+| `scan_en` settling after the pin, latest scan flop at slow (the tester switches it at most 16 ns into the 40 ns cycle) | 20.415 ns | 21.645 ns, 37.6 ns into the cycle; earliest 0.435 ns at fast | `make flat-timing` |
+| `scan_en` in sign-off, shift and capture: endpoints, setup at slow / hold at fast | partition 1,677, +19.895 / +0.348 ns; top 2,134, +2.745 / +0.329 ns | partition 1,846, +18.643 / +0.204 ns; top 2,134, +1.461 / +0.323 ns | signoff slack |
+| MBIST request, the five synchronizer paths against 4.854 ns | +4.110 ns at slow, +4.564 ns at fast | the same | signoff slack, `make flat-timing` |
+| port skew in shift and capture at slow, at most 1.2 ns | partition 0.203 ns, top 0.545 ns | partition 0.888 ns at `u_resampler/result[20]` (the result registers' scheduled 0.8 ns lag), top 0.542 ns | signoff clocks |
 | floorplan and scan, scan shift, four-state reset, MBIST through the TAP | pass | pass (MBIST in 20,874 cycles) | `make floorplan-final scan-shift xprop mbist-gate` in the copy |
+| hand-off set in plain `sta`, within 5 ps of the whole runs | 16 of 16 sessions | 16 of 16 sessions | `make handoff` in the copy |
 | full-load power, partition / top | 26.44 / 132.13 mW | 25.82 / 129.66 mW | signoff power |
 | MBIST-window power, partition / top | 24.16 / 114.46 mW | 23.47 / 111.73 mW; IR drop 0.071% / 0.753% | signoff power, ir |
 | IR drop, partition / top, full load | 0.083% / 0.877% | 0.087% / 0.866% | signoff ir |
 | clock spread at slow: each partition copy 0.40 ns, the die 1.20 ns (release 1.1 flat targets) | 0.368 / 0.857 ns | missed: 1.738 / 1.760 ns, from the scheduled skew (below); latest register 4.364 ns (5.00), partition pins within 0.022 ns | `make flat-timing` |
 | scan chains within 10% of the mean | 1.2% | partition chains within 0.2% | own floorplan check |
 
-Figures of the ECO come from runs chan-eco-9 (the partition) and exc-eco-1
-(the top), made by `make eco-layout` from the working tree on top of commit
-dbbe7ab, with `build/flow` holding so13's release 1.1 build; the sign-off
-runs were made by hand from the copy `build/eco/src` with the ECO's
-configurations, one after another as `make signoff` would make them
-(record `runs/resampler_eco_3.rst`). The top's `levels` check read the
-partition's whole run: the first whole run of the partition failed
-`[frozen]` on the scan-link buffer `place7542`, which the except list now
-names, and was made again before the top's runs.
+Figures of the ECO come from run so15 (`runs/signoff_7.rst`), with
+release 1.1.1's constraints, whose layout repeated chan-eco-9 (the
+partition) and exc-eco-1 (the top): the top's check round read setup
++0.179 ns and its sign-off counted 68 cells added, as in
+`runs/resampler_eco_3.rst`. Release 1.1.1's figures come from so14. Nothing
+failed that an ECO round could repair, so none was run: every `scan_en` and
+MBIST request path is met. The ECO's weakest `scan_en` path, into the last
+resampler history register of `u_chan3`, reaches it 37.6 ns into the 40 ns
+cycle at slow when the switch comes 16 ns in, and meets setup there by
+1.163 ns.
 
 The layout ECO (`flow/resampler_eco.mk`, `make eco-layout`) swaps the
 resampler on release 1.1's final partition database, places, stitches and
@@ -185,10 +207,10 @@ die's within 1.20 ns). Three attempts without the skew missed setup at
 global route by 0.23 to 0.36 ns (a one-hot select, a skew held inside the
 partition's own window, a registered sample operand), and the last also the
 utilization ceiling (55.6%). The miss stands in the ECO's pending list as
-`flat_clock_spread`. Not yet run: the hand-off views and their check on the
-ECO, one `make release-run` from a fresh clone at one commit (release 1.1's
-rebuild with its GDS digests, then the ECO), release notes 1.2, integration
-notes and the tag. The findings on release 1.1 that this work asked for are
+`flat_clock_spread`, so the ECO's flat-timing step fails and `make signoff`
+exits 1 while it stands. Not yet made: one `make release-run` from a fresh clone at one commit
+that runs both, release notes 1.2,
+integration notes and the tag. The findings on release 1.1 that this work asked for are
 in `runs/ir_drop_1.rst` (the partition's IR drop), `runs/clock_slew_1.rst`
 (its worst clock slew), and F3 (the release run's exit status) waits for
 that run.
@@ -249,7 +271,8 @@ need ImageMagick.
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and an SDC per mode and corner for both levels in `build/handoff`, then `make handoff-check` |
 | `make handoff-check` | times the hand-off set alone in plain `sta`, setup at slow and hold at fast in every mode, against the whole runs' worst slacks |
 | `make drc-extra` | the top's DRC with the deck's extra rule sets, alone, with its own output folder |
-| `make signoff` | every level from the checkout to GDS, the whole and release `signoff run` of both, the MBIST windows, the project's own scripts and the hand-off views; it exits 0 only when every step passes, takes hours and does not run in CI |
+| `make signoff` | every level from the checkout to GDS, the whole and release `signoff run` of both, the MBIST windows, the project's own scripts and the hand-off views, for release 1.1.1 and for release 1.2's ECO on it, as a graph of steps run up to four at a time (`SIGNOFF_STEPS`); it exits 0 only when every step of both passes, takes hours and does not run in CI |
+| `make signoff-eco` | the ECO's steps of `make signoff` and the two build steps that they read, with a summary and an exit status of their own: release 1.1's GDS rebuilt exactly, the ECO's function checks, its layout, the whole, release and MBIST-window runs of both levels, the gate-level checks, flat timing and the hand-off |
 | `make release-run` | `make signoff`, with its exit status written to `build/signoff/make_status` |
 | `make eco-src` | the copy of the sources with the ECO's patch in `build/eco/src`, and the vectors that its model writes |
 | `make eco-check-function` | the ECO's bench, the resampler's own bench, the filter and MER checks (and their failure on release 1.1's tables), mutants and coverage, in CI |
