@@ -12,7 +12,7 @@ Since release 1.1.1 (not released)
   ``make signoff-eco`` runs the ECO's steps with the two build steps that
   they read. While the ECO's listed clock-spread miss stands
   (``flat_clock_spread`` in its pending list), its flat-timing step fails
-  and ``make signoff`` exits 1.
+  and ``make signoff`` exits nonzero.
 - The ECO's layouts are signed off with release 1.1.1's constraints (run
   so15, ``runs/signoff_7.rst``): SIGNOFF PASS at both levels in the whole,
   release and MBIST-window runs. ``scan_en`` in flat timing: setup
@@ -23,6 +23,12 @@ Since release 1.1.1 (not released)
   shift and capture at slow: partition 0.888 ns (the resampler's result
   registers, scheduled 0.8 ns late), top 0.542 ns, against 1.2 ns. The
   hand-off check passes on the ECO (16 of 16 sessions within 5 ps).
+- One ``make release-run`` from a fresh clone with an empty build folder,
+  run so16 at commit b882ffe (``runs/signoff_8.rst``), built and signed off
+  both in 3 hours 38 minutes: SIGNOFF PASS at both levels for release 1.1.1
+  and for the ECO, release 1.1's GDS rebuilt exactly, and every step
+  passing except the ECO's flat timing on the listed clock-spread targets.
+  Its figures equal so14's and so15's.
 
 Release 1.1.1
 -------------

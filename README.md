@@ -24,21 +24,21 @@ of the earlier runs chan-route-6 and exc-route-4 are in
 
 ## Status
 
-**Since release 1.1.1** (not released): `make signoff` runs release 1.2's
-ECO again together with release 1.1.1's steps, into one summary whose exit
+**Since release 1.1.1** (not released): `make signoff` signs off release
+1.1.1 and release 1.2's ECO on it together, into one summary whose exit
 status covers every level of both. Its steps form a graph that make runs up
 to four at a time, so the ECO's function checks go beside the partition's
 build, the ECO's layout beside the top's, and each level's sign-off runs as
-soon as its layout is built. The ECO's layouts are signed off with release
-1.1.1's constraints by run so15, `make signoff-eco-alone` at commit ebfa9a5
-on the build of so14 (release 1.1.1's layouts): SIGNOFF PASS at both levels
-in the whole, release and MBIST-window runs, and every other step passes
-except the ECO's flat timing, which misses only the listed clock-spread
-targets (`runs/signoff_7.rst`, figures in the ECO's table below). So15 is
-not one `make signoff`: release 1.1.1's steps are so14's, at commit
-69dd13c, whose level inputs and constraints are the same.
-One `make release-run` from a fresh clone at one commit that runs both
-has not finished yet.
+soon as its layout is built. One `make release-run` from a fresh clone with
+an empty build folder, run so16 at commit b882ffe, built both in 3 hours 38
+minutes (`runs/signoff_8.rst`): SIGNOFF PASS at both levels for release
+1.1.1 (whole runs 28 and 30 checks, release runs 29 and 31, the partition's
+MBIST window 28) and for the ECO (29 and 31, 30 and 32, 29), release 1.1's
+GDS rebuilt exactly, and every project check passing except the ECO's flat
+timing, which misses only the listed clock-spread targets. So the run's exit
+status is make's 2 for a failed step. Its figures equal so14's for release
+1.1.1 and so15's for the ECO (`runs/signoff_7.rst`), to the last digit of
+the record.
 
 **Release 1.1.1** (`doc/release_notes.rst`): release 1.1's layouts, with
 `scan_en` timed in shift and capture and the MBIST request's five
@@ -177,9 +177,10 @@ lanes sized to their taps.
 | clock spread at slow: each partition copy 0.40 ns, the die 1.20 ns (release 1.1 flat targets) | 0.368 / 0.857 ns | missed: 1.738 / 1.760 ns, from the scheduled skew (below); latest register 4.364 ns (5.00), partition pins within 0.022 ns | `make flat-timing` |
 | scan chains within 10% of the mean | 1.2% | partition chains within 0.2% | own floorplan check |
 
-Figures of the ECO come from run so15 (`runs/signoff_7.rst`), with
-release 1.1.1's constraints, whose layout repeated chan-eco-9 (the
-partition) and exc-eco-1 (the top): the top's check round read setup
+Figures of the ECO come from run so15 (`runs/signoff_7.rst`, commit
+ebfa9a5), with release 1.1.1's constraints, and so16 (commit b882ffe,
+`runs/signoff_8.rst`) repeated them to the last digit. Its layout repeated
+chan-eco-9 (the partition) and exc-eco-1 (the top): the top's check round read setup
 +0.179 ns and its sign-off counted 68 cells added, as in
 `runs/resampler_eco_3.rst`. Release 1.1.1's figures come from so14. Nothing
 failed that an ECO round could repair, so none was run: every `scan_en` and
@@ -208,12 +209,12 @@ global route by 0.23 to 0.36 ns (a one-hot select, a skew held inside the
 partition's own window, a registered sample operand), and the last also the
 utilization ceiling (55.6%). The miss stands in the ECO's pending list as
 `flat_clock_spread`, so the ECO's flat-timing step fails and `make signoff`
-exits 1 while it stands. Not yet made: one `make release-run` from a fresh clone at one commit
-that runs both, release notes 1.2,
-integration notes and the tag. The findings on release 1.1 that this work asked for are
-in `runs/ir_drop_1.rst` (the partition's IR drop), `runs/clock_slew_1.rst`
-(its worst clock slew), and F3 (the release run's exit status) waits for
-that run.
+exits nonzero while it stands. Not yet made: release notes 1.2, integration
+notes and the tag. The findings on release 1.1 that this work asked for are
+in `runs/ir_drop_1.rst` (the partition's IR drop) and
+`runs/clock_slew_1.rst` (its worst clock slew); the release run writes its
+exit status to `build/signoff/make_status` (so16: 2, from the ECO's flat
+timing alone).
 
 ![Partition after the resampler ECO (chan-eco-9): the new cells and the ECO's own in green in the east half of the band between the bank sets](runs/dorado_chan_eco_route.png)
 
