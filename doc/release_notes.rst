@@ -28,7 +28,9 @@ Since release 1.1.1 (not released)
   both in 3 hours 38 minutes: SIGNOFF PASS at both levels for release 1.1.1
   and for the ECO, release 1.1's GDS rebuilt exactly, and every step
   passing except the ECO's flat timing on the listed clock-spread targets.
-  Its figures equal so14's and so15's.
+  Its figures equal so14's and so15's. Run so17, the same at commit 7cca016
+  on a replaced machine (``runs/signoff_9.rst``), repeated every verdict and
+  record row.
 
 Release 1.1.1
 -------------

@@ -853,6 +853,17 @@ only, without macros or partitions.
      - as so13 and so15
      - as so13 and so15
      - ``signoff_8.rst``
+   * - so17
+     - 7cca016
+     - make release-run from a fresh clone with an empty build folder on a replaced machine, 4 h 4 min; every verdict and record row as in so16
+     - as so16
+     - 0
+     - as so16
+     - 0
+     - 0
+     - as so13 and so15
+     - as so13 and so15
+     - ``signoff_9.rst``
 
 The sizing-exc row gives the first setting, ``FB_TAPS`` = 4, and the
 sizing-exc-flow row the final one, ``FB_TAPS`` = 3. The hold of
@@ -875,4 +886,4 @@ Those of so9 to so11 come from the whole sign-off runs of ``make signoff``, whos
 Those of chan-101r come from its ECO's check round and sign-off's power and ir checks. Those of chan-eco-1 to chan-eco-5 come from the ECO's own timing sessions (on the global-route estimate, or on our extraction where marked), and those of chan-eco-6 from the whole sign-off run of ``signoff/dorado_chan_eco.toml`` on its final database; area is the floorplan check's cell area, with the utilization in brackets. Those of chan-eco-7a to chan-eco-7h come from the ECO's own timing sessions on the global-route estimate, with the area after the repair stage; those of chan-eco-7i from its final stage's check round, those of chan-eco-7l from the whole sign-off run given in its record, those of chan-eco-7m from a sign-off run of six checks, and those of chan-eco-7n from the repair stage's placement estimate.
 Those of so14, the run of release 1.1.1 (``signoff_6.rst``), are so13's, since its GDS of both levels equal so13's.
 Those of so15 (``signoff_7.rst``) come from the ECO's whole sign-off runs; its area is sign-off's cell area in mm2, and its cell counts are sign-off's placed cells.
-Those of so16 (``signoff_8.rst``) come from its whole sign-off runs, whose record rows equal so14's (release 1.1.1) and so15's (the ECO).
+Those of so16 (``signoff_8.rst``) come from its whole sign-off runs, whose record rows equal so14's (release 1.1.1) and so15's (the ECO), and so do those of so17 (``signoff_9.rst``).

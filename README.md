@@ -38,7 +38,9 @@ GDS rebuilt exactly, and every project check passing except the ECO's flat
 timing, which misses only the listed clock-spread targets. So the run's exit
 status is make's 2 for a failed step. Its figures equal so14's for release
 1.1.1 and so15's for the ECO (`runs/signoff_7.rst`), to the last digit of
-the record.
+the record. The same run at commit 7cca016 on a replaced
+machine, so17, repeated every verdict and record row in 4 hours 4 minutes
+(`runs/signoff_9.rst`).
 
 **Release 1.1.1** (`doc/release_notes.rst`): release 1.1's layouts, with
 `scan_en` timed in shift and capture and the MBIST request's five
