@@ -44,4 +44,4 @@ faults:
 # CI
 check-function: bench mutants coverage faults
 
-check: check-function check-flow early-chan early-exc
+check: check-function check-flow early-chan early-exc antenna-cases

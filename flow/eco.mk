@@ -199,6 +199,12 @@ $(SIGNOFF_DONE)/eco_flat_timing: $(SIGNOFF_DONE)/eco_exc
 $(SIGNOFF_DONE)/eco_handoff: $(SIGNOFF_DONE)/eco_exc
 	$(call signoff_step,eco_handoff,,$(ECO_COPY_MAKE) handoff)
 	@touch $@
+$(SIGNOFF_DONE)/eco_antenna_chan: $(SIGNOFF_DONE)/build_eco_chan
+	$(call signoff_step,eco_antenna_chan,,$(ECO_COPY_MAKE) antenna-gds-chan)
+	@touch $@
+$(SIGNOFF_DONE)/eco_antenna_exc: $(SIGNOFF_DONE)/build_eco_exc
+	$(call signoff_step,eco_antenna_exc,,$(ECO_COPY_MAKE) antenna-gds-exc)
+	@touch $@
 $(SIGNOFF_DONE)/eco_floorplan: $(SIGNOFF_DONE)/build_eco_exc
 	$(call signoff_step,eco_floorplan,,$(ECO_COPY_MAKE) floorplan-final)
 	@touch $@

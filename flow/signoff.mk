@@ -173,8 +173,9 @@ endef
 # the ECO's top first, the gate-level checks, which take a core each for about an hour, last.
 SIGNOFF_ORDER = build_chan build_eco_src build_exc build_eco_chan eco_function dorado_chan chan_mbist eco_chan \
   eco_chan_mbist release_1_1_gds build_eco_exc eco_exc dorado_exc eco_exc_release eco_flat_timing eco_handoff \
-  exc_release flat_timing handoff exc_mbist eco_exc_mbist chan_release eco_chan_release floorplan scan_shift xprop \
-  mbist_gate eco_floorplan eco_scan_shift eco_xprop eco_mbist_gate
+  exc_release flat_timing handoff exc_mbist eco_exc_mbist chan_release eco_chan_release eco_antenna_chan \
+  eco_antenna_exc antenna_chan antenna_exc floorplan scan_shift xprop mbist_gate eco_floorplan eco_scan_shift \
+  eco_xprop eco_mbist_gate
 
 .PHONY: signoff
 signoff:
@@ -211,6 +212,12 @@ $(SIGNOFF_DONE)/flat_timing: $(SIGNOFF_DONE)/dorado_exc
 	@touch $@
 $(SIGNOFF_DONE)/handoff: $(SIGNOFF_DONE)/dorado_exc
 	$(call signoff_step,handoff,,$(STEP_MAKE) handoff)
+	@touch $@
+$(SIGNOFF_DONE)/antenna_chan: $(SIGNOFF_DONE)/build_chan
+	$(call signoff_step,antenna_chan,,$(STEP_MAKE) antenna-gds-chan)
+	@touch $@
+$(SIGNOFF_DONE)/antenna_exc: $(SIGNOFF_DONE)/build_exc
+	$(call signoff_step,antenna_exc,,$(STEP_MAKE) antenna-gds-exc)
 	@touch $@
 # The gate-level checks take a core each, one after another.
 $(SIGNOFF_DONE)/floorplan: $(SIGNOFF_DONE)/build_exc
@@ -263,3 +270,32 @@ drc-extra:
 # The GDS of both levels, hashed with their write dates set to zero, so that two builds of one layout agree.
 gds-digest:
 	$(PYTHON) flow/scripts/gds_digest.py $(CHAN_FINAL)/6_final.gds $(EXC_LAYOUT)/6_final.gds
+
+# STRICT ANTENNA CHECK
+# check_antennas sees neither an SRAM's nor a partition's own metal and gates, so each level's GDS also goes through
+# a strict copy of the kit's antenna deck (flow/checks/antenna_gds.sh), in which a diode or driver protects a gate
+# only from the metal that joins it. The check must fail on two small layouts and pass on a third
+# (tests/cases/antenna).
+ANTENNA_OUT = build/antenna
+ANTENNA_THREADS ?= 4
+.PHONY: antenna-gds antenna-gds-chan antenna-gds-exc antenna-cases
+
+antenna-gds-chan:
+	flow/checks/antenna_gds.sh $(CHAN_FINAL)/6_final.gds dorado_chan $(ANTENNA_OUT)/dorado_chan $(ANTENNA_THREADS) \
+	  $(CHAN_FINAL)/6_final.odb
+
+antenna-gds-exc:
+	flow/checks/antenna_gds.sh $(EXC_LAYOUT)/6_final.gds dorado_exc $(ANTENNA_OUT)/dorado_exc $(ANTENNA_THREADS) \
+	  $(EXC_LAYOUT)/6_final.odb
+
+antenna-gds: antenna-gds-chan antenna-gds-exc
+
+antenna-cases:
+	rm -rf $(ANTENNA_OUT)/cases && mkdir -p $(ANTENNA_OUT)/cases
+	klayout -b -r tests/cases/antenna/cases.py -rd out=$(ANTENNA_OUT)/cases
+	! flow/checks/antenna_gds.sh $(ANTENNA_OUT)/cases/bare.gds antenna_case $(ANTENNA_OUT)/cases/bare 2
+	flow/checks/antenna_gds.sh $(ANTENNA_OUT)/cases/diode.gds antenna_case $(ANTENNA_OUT)/cases/diode 2
+	! flow/checks/antenna_gds.sh $(ANTENNA_OUT)/cases/late.gds antenna_case $(ANTENNA_OUT)/cases/late 2
+	grep -q "307.7 on Metal1" $(ANTENNA_OUT)/cases/bare/summary.txt
+	grep -q "307.7 on Metal1" $(ANTENNA_OUT)/cases/late/summary.txt
+	@echo "antenna check: fails the bare and late-diode cases and passes the diode case"
