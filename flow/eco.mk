@@ -2,7 +2,7 @@
 # Release 1.2 changes the resampler's filter as an ECO on release 1.1. The frozen sources stay as they are, and
 # build/eco/src is a copy of them with the patch in eco/ applied, the vectors that the patched model writes, and a
 # build folder of its own for the ECO's databases and sign-off runs. The copy is laid again when the patch or any
-# tracked file changes. Its build folder is kept.
+# tracked file changes. Its build folder is kept, and so are the dates of the files whose content is unchanged.
 ECO_PATCH = eco/resampler.patch
 ECO_SRC = build/eco/src
 ECO_BUILD = $(ECO_SRC)/build
@@ -35,7 +35,9 @@ eco-src-lay:
 	rm $(ECO_STAGE)/tables_check.sv
 	cd $(ECO_STAGE) && $(PYTHON) model/gen_cases.py > /dev/null && $(PYTHON) model/gen_resampler_cases.py > /dev/null
 	mkdir -p $(ECO_SRC)
-	rsync -a --delete --exclude /build --exclude /.key $(ECO_STAGE)/ $(ECO_SRC)/
+	# Files are compared by content, and only those that differ take a new date, so that a stage of the ECO's flow
+	# runs again only when the content of its inputs changes: the patch dates every file that it changes anew.
+	rsync -rlpgoD --checksum --delete --exclude /build --exclude /.key $(ECO_STAGE)/ $(ECO_SRC)/
 	rm -rf $(ECO_STAGE)
 
 # FUNCTION

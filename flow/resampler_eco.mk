@@ -212,7 +212,7 @@ rs-eco-final: $(RS_ECO_FINAL)
 $(RS_ECO_FINAL): ECO_REPAIR = ECO_ORIGINAL=$(RS_ECO_ORIGINAL) ECO_INSTANCE=u_resampler \
   openroad -no_init -threads $(BACKEND_THREADS) -exit $(RS_ECO_SCRIPTS)/rs_eco_rounds.tcl
 
-$(RS_ECO_FINAL): $(RS_ECO_OUT)/7_7_route.odb $(addprefix flow/scripts/,eco_repair.tcl eco_names.tcl corner_spef.tcl rs_eco_rounds.tcl rs_eco_names.tcl rs_eco_diodes.tcl) $(RS_ECO_COMMON)
+$(RS_ECO_FINAL): $(RS_ECO_OUT)/7_7_route.odb $(addprefix flow/scripts/,eco_repair.tcl eco_names.tcl corner_spef.tcl rs_eco_rounds.tcl rs_eco_names.tcl rs_eco_block_antennas.tcl) $(RS_ECO_COMMON)
 	mkdir -p $(RS_ECO_ROUTED)
 	ECO_ODB=$< ECO_OUT=$(RS_ECO_ROUTED)/6_final.odb ECO_ORIGINAL=$(RS_ECO_ORIGINAL) ECO_INSTANCE=u_resampler \
 	  openroad -no_init -threads 1 -exit $(RS_ECO_SCRIPTS)/rs_eco_names.tcl
@@ -238,8 +238,8 @@ $(RS_ECO_VIEWS): $(RS_ECO_FINAL) flow/scripts/chan_views.tcl
 rs-eco-check: $(RS_ECO_VIEWS)
 	ECO_ODB=$(RS_ECO_RESULTS)/6_final.odb ECO_ORIGINAL=$(RS_ECO_ORIGINAL) ECO_INSTANCE=u_resampler ECO_DIR=$(RS_ECO_OUT) \
 	  openroad -no_init -threads 1 -exit $(RS_ECO_SCRIPTS)/rs_eco_changes.tcl
-	# A failure here does not stop the build: the sign-off's floorplan step runs the same check on this database
-	# and fails on it. The antenna diodes at the SRAMs take the partition past the utilization ceiling.
+	# A failure here does not stop the build, since the sign-off's floorplan step runs the same check on this
+	# database and fails on it there.
 	CHECK_ODB=$(RS_ECO_RESULTS)/6_final.odb CHECK_CONFIG=flow/dorado_chan/config.mk CHECK_LEGAL=1 \
 	  openroad -no_init -threads 1 -exit flow/checks/check_chan_floorplan.tcl > $(RS_ECO_OUT)/6_final_check.txt || true
 	cat $(RS_ECO_OUT)/6_final_check.txt
@@ -266,11 +266,20 @@ RS_ECO_EXC_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOM
 .PHONY: rs-eco-exc
 rs-eco-exc: $(RS_ECO_EXC_FINAL)
 
-$(RS_ECO_EXC_FINAL): ECO_REPAIR = ECO_ORIGINAL=$(RS_ECO_EXC_ORIGINAL) ECO_INSTANCE= \
+# The partition's input ports, with the gate area that each drives inside and the ratio of the metal inside, for the
+# rounds' antenna models of the partition's pins (rs_eco_block_antennas.tcl).
+RS_ECO_PORT_ANTENNAS = $(RS_ECO_EXC_OUT)/dorado_chan_ports.txt
+RS_ECO_LEFS = $(RS_ECO_PLATFORM)/lef/sg13g2_tech.lef $(RS_ECO_LEF) \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+
+$(RS_ECO_EXC_FINAL): ECO_REPAIR = ECO_ORIGINAL=$(RS_ECO_EXC_ORIGINAL) ECO_INSTANCE= ECO_BLOCK_ANTENNAS="dorado_chan $(RS_ECO_PORT_ANTENNAS)" \
   openroad -no_init -threads $(BACKEND_THREADS) -exit $(RS_ECO_SCRIPTS)/rs_eco_rounds.tcl
 
-$(RS_ECO_EXC_FINAL): $(RS_ECO_VIEWS) $(RS_ECO_EXC_START)/6_final.odb $(addprefix flow/scripts/,eco_repair.tcl eco_names.tcl corner_spef.tcl rs_eco_rounds.tcl rs_eco_snapshot.tcl rs_eco_diodes.tcl) $(RS_ECO_COMMON)
+$(RS_ECO_EXC_FINAL): $(RS_ECO_VIEWS) $(RS_ECO_EXC_START)/6_final.odb $(addprefix flow/scripts/,eco_repair.tcl eco_names.tcl corner_spef.tcl rs_eco_rounds.tcl rs_eco_snapshot.tcl rs_eco_block_antennas.tcl rs_eco_port_antennas.py) $(RS_ECO_COMMON)
 	mkdir -p $(RS_ECO_EXC_OUT)
+	python3 $(RS_ECO_SCRIPTS)/rs_eco_port_antennas.py --def $(RS_ECO_RESULTS)/6_final.def --lef $(RS_ECO_LEFS) \
+	  --out $(RS_ECO_PORT_ANTENNAS)
 	ECO_ODB=$(RS_ECO_EXC_START)/6_final.odb ECO_ORIGINAL=$(RS_ECO_EXC_ORIGINAL) \
 	  openroad -no_init -threads 1 -exit $(RS_ECO_SCRIPTS)/rs_eco_snapshot.tcl
 	rm -rf $(EXC_FINAL)

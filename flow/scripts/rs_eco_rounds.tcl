@@ -10,9 +10,12 @@
 #   ANTENNA_<count> and crashes where that name is taken, which the gaps of the diodes removed with the old module
 #   would cause. They get their names back before the database is written.
 # - Before the database is written, the cells that the session added take the prefix rs_eco_ (name_eco_cells).
-# - Every hardened block pin gets a diode beside it, ahead of repair_design or else before legalization.
+# - Each hardened block input carries an antenna model for the session that counts what lies inside the block
+#   (rs_eco_block_antennas.tcl), so that the rounds' antenna repair sees those nets. The models are put back as the
+#   LEFs state them before the database is written.
 # The top's ECO stage runs the rounds the same way, with the top's own snapshot and an empty ECO_INSTANCE.
 source [file join [file dirname [info script]] rs_eco_common.tcl]
+source [file join [file dirname [info script]] rs_eco_block_antennas.tcl]
 
 rename read_db rs_eco_read_db
 rename write_db rs_eco_write_db
@@ -38,6 +41,7 @@ proc read_db {args} {
     }
   }
   utl::info FLW 392 "[dict size $rs_eco_hidden] diodes of the start renamed for the session."
+  model_block_antennas
 }
 
 proc write_db {args} {
@@ -48,6 +52,7 @@ proc write_db {args} {
     $inst rename $name
   }
   utl::info FLW 393 "$prefixed new cells named rs_eco_*, [dict size $rs_eco_hidden] diodes of the start named again."
+  restore_block_antennas
   rs_eco_write_db {*}$args
 }
 
@@ -80,45 +85,11 @@ proc drive_after {inst} {
   }
 }
 
-# Each session puts a diode beside every hardened block pin that has none (rs_eco_diodes.tcl) and legalizes it ahead of
-# repair_design, which then buffers the nets that the diodes take over the fanout, slew or capacitance limits, and the
-# session's setup and hold repair follows. Added only at legalization, after the repairs, 1,593 diodes left 43 nets
-# over the fanout limit of 8 and 32 over the slew limit in the first check round, whose buffers took hold at slow to
-# -0.206 ns, and the second round found 86 pins over the limits. A session without repair_design adds the diodes at
-# legalization, for the pins that its own repairs moved to new nets.
-source [file join [file dirname [info script]] rs_eco_diodes.tcl]
-
-rename repair_design rs_eco_repair_design
-proc repair_design {args} {
-  set diodes [add_block_diodes 30.0]
-  if {[llength $diodes]} {
-    set new {}
-    foreach diode $diodes {
-      dict set new $diode 1
-    }
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new $inst]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    rs_eco_detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  rs_eco_repair_design {*}$args
-}
-
 rename detailed_placement rs_eco_detailed_placement
 proc detailed_placement {args} {
   global rs_eco_start
   set block [ord::get_db_block]
   set db [ord::get_db]
-  foreach diode [add_block_diodes 30.0] {
-    touch [[$diode findITerm A] getNet]
-  }
   set locked {}
   set resized {}
   set restored {}
