@@ -297,6 +297,13 @@ layouts. ``make signoff`` runs it once the top's whole run is done.
      -
      -
 
+The partition's LEF abstract carries no antenna data, so a tool that reads it
+sees no gate behind the partition's inputs. Each input drives 0.109 to
+1.451 um2 of gate inside (``rs_eco_port_antennas.py`` lists them from the
+partition's DEF), and a diode beside the pin protects it only when it joins
+the pin below the layer of the long wire. The GDS of the whole die is judged
+by the strict antenna check (``make antenna-gds``).
+
 The hand-off SDCs are plain SDC and source nothing. The port budgets of
 each level count from the clock's mean arrival at its registers. Sign-off
 takes the register nearest that mean at each corner, so each SDC names it

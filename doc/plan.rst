@@ -1475,7 +1475,9 @@ Budgets and checks
      - signoff ``routing``
    * - DRC, LVS, antennas
      - clean, no waiver
-     - signoff ``drc``, ``lvs`` and ``antenna``
+     - signoff ``drc``, ``lvs`` and ``antenna``; on each GDS our strict copy
+       of the kit's antenna deck (``make antenna-gds``), since ``antenna``
+       sees neither an SRAM's own metal nor the gates inside the partition
    * - utilization, outline, channels, keep-outs, pin edges, macro orientation
      - 52%, 5:1, 50 um, this floorplan
      - our floorplan check, in CI

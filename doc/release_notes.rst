@@ -31,6 +31,22 @@ Since release 1.1.1 (not released)
   Its figures equal so14's and so15's. Run so17, the same at commit 7cca016
   on a replaced machine (``runs/signoff_9.rst``), repeated every verdict and
   record row.
+- The GDS of each level goes through a strict copy of the kit's antenna deck
+  (``make antenna-gds``, in ``make signoff``), in which a diode or driver
+  protects a gate only from the metal that joins it, because sign-off's
+  ``check_antennas`` counts neither an SRAM's own metal nor the gates inside
+  the partition. Release 1.1.1 fails it: 8 nets on SRAM inputs in the
+  partition (worst ratio 244.0 against 200) and 12 at the top (worst
+  2628.6, into ``u_chan1/mbist_addr[6]``, whose diode joins the pin only
+  through Metal4). The ECO's rounds now give ``check_antennas`` antenna
+  models of the blocks' pins, so that ``repair_antennas`` mends those nets
+  (``runs/antenna_1.rst``). The ECO's partition passes the check, and its
+  top misses it on two nets of its own that cross no block edge, at 202.0
+  and 200.2 on Metal3, which stand in its pending list. Run so18, ``make
+  signoff-eco`` on the new layouts (``runs/signoff_10.rst``), gives SIGNOFF
+  PASS at both levels in the whole, release and MBIST-window runs, with the
+  partition's setup at +0.253 ns (so15: +0.270 ns) and its utilization at
+  53.97%, and otherwise fails only the ECO's flat timing, as before.
 
 Release 1.1.1
 -------------

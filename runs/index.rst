@@ -864,6 +864,61 @@ only, without macros or partitions.
      - as so13 and so15
      - as so13 and so15
      - ``signoff_9.rst``
+   * - chan-eco-10
+     - ccf3e4d+
+     - the ECO's final stage with a diode at every SRAM input and every gate that an SRAM output drives, added after the repairs (1,593 diodes); stopped in the second check round
+     - 0.265 (check round)
+     - not counted
+     - -0.206 (slow, check round)
+     - 0
+     - not run
+     - not counted
+     - not counted
+     - ``antenna_1.rst``
+   * - chan-eco-10a
+     - 062064a
+     - as chan-eco-10, with the diodes ahead of repair_design; stopped in the second check round, 68 pins over the limits
+     - 0.235 (slow session)
+     - not counted
+     - 0.025 (slow session)
+     - 0
+     - not run
+     - not counted
+     - not counted
+     - ``antenna_1.rst``
+   * - chan-eco-10b
+     - 062064a+
+     - as chan-eco-10a, with up to four passes of repair_design; stopped in the slow session, 32 nets over fanout after the fourth pass
+     - not reached
+     - not reached
+     - not reached
+     - n/a
+     - not run
+     - not counted
+     - not counted
+     - ``antenna_1.rst``
+   * - chan-eco-10c
+     - 062064a+
+     - as chan-eco-10b, each diode held on its pin during repair_design; stopped in the slow session, 33 nets over fanout after the fourth pass
+     - not reached
+     - not reached
+     - not reached
+     - n/a
+     - not run
+     - not counted
+     - not counted
+     - ``antenna_1.rst``
+   * - so18
+     - e5ba7a3
+     - make signoff-eco on this session's build: the ECO's layouts chan-eco-11 and exc-eco-2, whose rounds give check_antennas antenna models of the block pins, SIGNOFF PASS at both levels; the strict antenna check passes on the partition and misses 2 nets at the top; flat timing misses only the listed clock-spread targets
+     - 0.253 partition, 0.180 top
+     - 0
+     - 0.057 partition, 0.043 top
+     - 0
+     - 0
+     - 0.330 partition, 0.362 top
+     - 24,507 partition, 23,614 top (placed)
+     - ``signoff_10.rst``
 
 The sizing-exc row gives the first setting, ``FB_TAPS`` = 4, and the
 sizing-exc-flow row the final one, ``FB_TAPS`` = 3. The hold of
@@ -887,3 +942,4 @@ Those of chan-101r come from its ECO's check round and sign-off's power and ir c
 Those of so14, the run of release 1.1.1 (``signoff_6.rst``), are so13's, since its GDS of both levels equal so13's.
 Those of so15 (``signoff_7.rst``) come from the ECO's whole sign-off runs; its area is sign-off's cell area in mm2, and its cell counts are sign-off's placed cells.
 Those of so16 (``signoff_8.rst``) come from its whole sign-off runs, whose record rows equal so14's (release 1.1.1) and so15's (the ECO), and so do those of so17 (``signoff_9.rst``).
+Those of chan-eco-10 to chan-eco-10c come from the ECO's own sessions, as marked. Those of so18 (``signoff_10.rst``) come from the ECO's whole sign-off runs, counted as so15's.

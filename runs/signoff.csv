@@ -43,38 +43,38 @@ dorado_chan_eco,bench_mbist_cycles,20875
 dorado_chan_eco,bench_mbist_from_ns,5973.6
 dorado_chan_eco,bench_mbist_to_ns,199823
 dorado_chan_eco,bench_out_msps,48.0036
-dorado_chan_eco,cell_area_um2,329555
+dorado_chan_eco,cell_area_um2,329653
 dorado_chan_eco,core_area_um2,1.95511e+06
 dorado_chan_eco,die_area_um2,2.01867e+06
 dorado_chan_eco,excepted_endpoints,12
 dorado_chan_eco,exceptions,12
-dorado_chan_eco,hold_slack_ns,0.058533
+dorado_chan_eco,hold_slack_ns,0.05723
 dorado_chan_eco,max_delays_ns,9.708
 dorado_chan_eco,period_ns,9.708
-dorado_chan_eco,power_mw,25.8179
-dorado_chan_eco,setup_slack_ns,0.270207
+dorado_chan_eco,power_mw,25.8196
+dorado_chan_eco,setup_slack_ns,0.253315
 dorado_chan_eco,synth_cells,21357
 dorado_chan_eco,timed_endpoints,27898
-dorado_chan_eco,wire_length_um,1.48417e+06
+dorado_chan_eco,wire_length_um,1.48393e+06
 dorado_chan_eco-mbist,bench_load_from_ns,252389
 dorado_chan_eco-mbist,bench_load_to_ns,452373
 dorado_chan_eco-mbist,bench_mbist_cycles,20875
 dorado_chan_eco-mbist,bench_mbist_from_ns,5973.6
 dorado_chan_eco-mbist,bench_mbist_to_ns,199823
 dorado_chan_eco-mbist,bench_out_msps,48.0036
-dorado_chan_eco-mbist,cell_area_um2,329555
+dorado_chan_eco-mbist,cell_area_um2,329653
 dorado_chan_eco-mbist,core_area_um2,1.95511e+06
 dorado_chan_eco-mbist,die_area_um2,2.01867e+06
 dorado_chan_eco-mbist,excepted_endpoints,12
 dorado_chan_eco-mbist,exceptions,12
-dorado_chan_eco-mbist,hold_slack_ns,0.058533
+dorado_chan_eco-mbist,hold_slack_ns,0.05723
 dorado_chan_eco-mbist,max_delays_ns,9.708
 dorado_chan_eco-mbist,period_ns,9.708
-dorado_chan_eco-mbist,power_mw,23.4683
-dorado_chan_eco-mbist,setup_slack_ns,0.270207
+dorado_chan_eco-mbist,power_mw,23.4777
+dorado_chan_eco-mbist,setup_slack_ns,0.253315
 dorado_chan_eco-mbist,synth_cells,21357
 dorado_chan_eco-mbist,timed_endpoints,27898
-dorado_chan_eco-mbist,wire_length_um,1.48417e+06
+dorado_chan_eco-mbist,wire_length_um,1.48393e+06
 dorado_exc,bench_load_from_ns,252389
 dorado_exc,bench_load_to_ns,452373
 dorado_exc,bench_mbist_cycles,20875
@@ -108,7 +108,7 @@ dorado_exc_eco,exceptions,17
 dorado_exc_eco,hold_slack_ns,0.043117
 dorado_exc_eco,max_delays_ns,14.562
 dorado_exc_eco,period_ns,9.708
-dorado_exc_eco,power_mw,129.661
+dorado_exc_eco,power_mw,129.668
 dorado_exc_eco,setup_slack_ns,0.179563
 dorado_exc_eco,synth_cells,16058
 dorado_exc_eco,timed_endpoints,31568

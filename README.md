@@ -42,6 +42,17 @@ the record. The same run at commit 7cca016 on a replaced
 machine, so17, repeated every verdict and record row in 4 hours 4 minutes
 (`runs/signoff_9.rst`).
 
+Each level's GDS also goes through a strict copy of the kit's antenna deck
+(`make antenna-gds`, a step of `make signoff`), since sign-off's
+`check_antennas` sees neither an SRAM's own metal nor the gates inside a
+partition. Release 1.1.1 fails it (below). The ECO's rounds now give
+`check_antennas` antenna models of those pins, and run so18, `make
+signoff-eco` at commit e5ba7a3 on this session's build, signed off the new
+layouts (`runs/signoff_10.rst`): SIGNOFF PASS at both levels, the strict
+check passing on the partition and missing two nets of the top's own at
+202.0 and 200.2 against 200, which stand in the ECO's pending list
+(`runs/antenna_1.rst`).
+
 **Release 1.1.1** (`doc/release_notes.rst`): release 1.1's layouts, with
 `scan_en` timed in shift and capture and the MBIST request's five
 synchronizer paths bounded by half a core period. One `make signoff` from a
@@ -92,7 +103,7 @@ Release 1.0.1 stays buildable from its commit, 2f51c39.
 | IR drop, MBIST window | the same shares | 0.068% partition (24.16 mW), 0.763% top (114.46 mW with the four partitions) | `make signoff`, MBIST steps |
 | full-load power | release 1.1 target: not above 1.0.1's 28.79 mW partition, 144.96 mW top | 26.44 mW partition, 132.13 mW top | signoff power |
 | clock network power, full-load window | reported | partition 4.69 of 26.44 mW, the top's own 8.27 of 26.38 mW | `make clock-power` |
-| DRC, LVS, antennas, routing | clean | clean at both levels; the top's DRC without the deck's extra rule sets (below) | signoff drc, lvs, antenna, routing |
+| DRC, LVS, antennas, routing | clean | clean at both levels in sign-off; the top's DRC without the deck's extra rule sets, and the GDS of both levels fails the strict antenna check (below) | signoff drc, lvs, antenna, routing; `make antenna-gds` |
 | release sign-off | SIGNOFF PASS | partition 30 checks, top 32 | `signoff run --release` in `make signoff` |
 | hand-off SDCs | plain SDC, worst slacks in plain `sta` within 5 ps of the whole runs | 16 of 16 sessions, every difference 0.0 ps | `make handoff-check` |
 | slew, capacitance, fanout | Liberty limits, fanout 8 | met at both levels | signoff electrical |
@@ -117,6 +128,16 @@ left; its only delay cells clock the SRAMs 0.15 ns ahead of its registers.
 
 Open:
 
+- The GDS of both levels breaks the kit's antenna rule where a net crosses
+  a hardened block's edge, which sign-off's `check_antennas` does not see
+  (`runs/antenna_1.rst`). The strict antenna check (`make antenna-gds`)
+  finds 8 nets over the ratio limit of 200 in the partition, on SRAM inputs
+  (worst 244.0 on Metal4), and 12 at the top, the partition's and 4 of its
+  own (worst 2628.6 on Metal3, into `u_chan1/mbist_addr[6]`). Release 1.2's
+  ECO repairs all but two top nets that cross no block edge (202.0 and
+  200.2); release 1.1.1's layouts stay as released. In
+  `signoff/pending` as `antenna_gds`, and sign-off's blind spot as the
+  `tool:` row `antenna_block_edges`, for which the strict check stands in.
 - The top's whole run leaves out the DRC deck's extra rule sets
   (`extra_rules = false`, as a release run does over 10,000 cells). On the
   layout of release 1.0 rebuilt, the four extra parts that sign-off starts
@@ -158,49 +179,54 @@ lanes sized to their taps.
 | locked bench on the ECO's RTL | passes | partition 15 of 15, top 16 of 16, 48.004 MS/s | `make eco-bench` |
 | the resampler's own bench | | 7 of 7 cases, 6 planted faults caught | `make eco-unit` |
 | mutants, coverage on the ECO's RTL | pass | pass at both levels, lines and branches over 99.5% | `make eco-mutants eco-coverage` |
-| partition utilization at the final database, 52% within 2 points | 50.9% | 53.95% | own floorplan check |
-| partition setup, func and mbist at slow, at least +0.15 ns | +0.345 ns | +0.270 ns; hold +0.059 ns | signoff slack, goals |
+| partition utilization at the final database, 52% within 2 points | 50.9% | 53.97% | own floorplan check |
+| partition setup, func and mbist at slow, at least +0.15 ns | +0.345 ns | +0.253 ns; hold +0.057 ns | signoff slack, goals |
 | top setup, func and mbist at slow, at least +0.15 ns | +0.187 ns | +0.180 ns; hold +0.043 ns | signoff slack, goals |
 | partition `[frozen]`: ports, pins, pin order, outline, placement | | passes (except list: the resampler, the 134 cells of release 1.1 that served the old one alone, one scan-link buffer) | signoff frozen |
-| top `[frozen]`: ports, pins, pin order, outline, logic, placement | | passes, no exception; 68 cells added, none moved, removed or resized | signoff frozen |
+| top `[frozen]`: ports, pins, pin order, outline, logic, placement | | passes, no exception; 68 cells added beside 9 antenna diodes, none moved, removed or resized | signoff frozen |
+| strict antenna check on the GDS, ratio limit 200 | partition 8 nets over (worst 244.0), top 12 (worst 2628.6) | partition passes; top 2 nets of its own over, 202.0 and 200.2, neither across a block edge (listed) | `make antenna-gds` in the copy |
 | partition whole, release and MBIST-window runs | SIGNOFF PASS | SIGNOFF PASS (29, 30 and 29 checks) | `signoff run` in the copy |
 | top whole and release runs | SIGNOFF PASS | SIGNOFF PASS (31 and 32 checks) | `signoff run` in the copy |
-| flat timing, setup func and mbist at slow, at least +0.15 ns; hold | +0.187 ns; hold met | +0.180 ns; hold +0.043 ns (fast), +0.094 ns (slow); shift and capture +1.163 ns (the `scan_en` path below) | `make flat-timing` |
-| `scan_en` in flat timing, shift and capture: setup at slow / hold at fast | +2.557 ns at `u_chan3/u_resampler/low_q[17]` / +0.245 ns | +1.163 ns at `u_chan3/u_resampler/history[219]` / +0.244 ns at `u_fb/chain_b_re[133]` | `make flat-timing` |
-| `scan_en` settling after the pin, latest scan flop at slow (the tester switches it at most 16 ns into the 40 ns cycle) | 20.415 ns | 21.645 ns, 37.6 ns into the cycle; earliest 0.435 ns at fast | `make flat-timing` |
-| `scan_en` in sign-off, shift and capture: endpoints, setup at slow / hold at fast | partition 1,677, +19.895 / +0.348 ns; top 2,134, +2.745 / +0.329 ns | partition 1,846, +18.643 / +0.204 ns; top 2,134, +1.461 / +0.323 ns | signoff slack |
+| flat timing, setup func and mbist at slow, at least +0.15 ns; hold | +0.187 ns; hold met | +0.180 ns; hold +0.043 ns (fast), +0.086 ns (slow); shift and capture +1.165 ns (the `scan_en` path below) | `make flat-timing` |
+| `scan_en` in flat timing, shift and capture: setup at slow / hold at fast | +2.557 ns at `u_chan3/u_resampler/low_q[17]` / +0.245 ns | +1.165 ns at `u_chan3/u_resampler/history[219]` / +0.244 ns at `u_fb/chain_b_re[133]` | `make flat-timing` |
+| `scan_en` settling after the pin, latest scan flop at slow (the tester switches it at most 16 ns into the 40 ns cycle) | 20.415 ns | 21.644 ns, 37.6 ns into the cycle; earliest 0.435 ns at fast | `make flat-timing` |
+| `scan_en` in sign-off, shift and capture: endpoints, setup at slow / hold at fast | partition 1,677, +19.895 / +0.348 ns; top 2,134, +2.745 / +0.329 ns | partition 1,846, +18.645 / +0.204 ns; top 2,134, +1.464 / +0.323 ns | signoff slack |
 | MBIST request, the five synchronizer paths against 4.854 ns | +4.110 ns at slow, +4.564 ns at fast | the same | signoff slack, `make flat-timing` |
 | port skew in shift and capture at slow, at most 1.2 ns | partition 0.203 ns, top 0.545 ns | partition 0.888 ns at `u_resampler/result[20]` (the result registers' scheduled 0.8 ns lag), top 0.542 ns | signoff clocks |
 | floorplan and scan, scan shift, four-state reset, MBIST through the TAP | pass | pass (MBIST in 20,874 cycles) | `make floorplan-final scan-shift xprop mbist-gate` in the copy |
 | hand-off set in plain `sta`, within 5 ps of the whole runs | 16 of 16 sessions | 16 of 16 sessions | `make handoff` in the copy |
-| full-load power, partition / top | 26.44 / 132.13 mW | 25.82 / 129.66 mW | signoff power |
-| MBIST-window power, partition / top | 24.16 / 114.46 mW | 23.47 / 111.73 mW; IR drop 0.071% / 0.753% | signoff power, ir |
+| full-load power, partition / top | 26.44 / 132.13 mW | 25.82 / 129.67 mW | signoff power |
+| MBIST-window power, partition / top | 24.16 / 114.46 mW | 23.48 / 111.77 mW; IR drop 0.071% / 0.754% | signoff power, ir |
 | IR drop, partition / top, full load | 0.083% / 0.877% | 0.087% / 0.866% | signoff ir |
-| clock spread at slow: each partition copy 0.40 ns, the die 1.20 ns (release 1.1 flat targets) | 0.368 / 0.857 ns | missed: 1.738 / 1.760 ns, from the scheduled skew (below); latest register 4.364 ns (5.00), partition pins within 0.022 ns | `make flat-timing` |
+| clock spread at slow: each partition copy 0.40 ns, the die 1.20 ns (release 1.1 flat targets) | 0.368 / 0.857 ns | missed: 1.740 / 1.761 ns, from the scheduled skew (below); latest register 4.366 ns (5.00), partition pins within 0.022 ns | `make flat-timing` |
 | scan chains within 10% of the mean | 1.2% | partition chains within 0.2% | own floorplan check |
 
-Figures of the ECO come from run so15 (`runs/signoff_7.rst`, commit
-ebfa9a5), with release 1.1.1's constraints, and so16 (commit b882ffe,
-`runs/signoff_8.rst`) repeated them to the last digit. Its layout repeated
-chan-eco-9 (the partition) and exc-eco-1 (the top): the top's check round read setup
-+0.179 ns and its sign-off counted 68 cells added, as in
-`runs/resampler_eco_3.rst`. Release 1.1.1's figures come from so14. Nothing
-failed that an ECO round could repair, so none was run: every `scan_en` and
-MBIST request path is met. The ECO's weakest `scan_en` path, into the last
-resampler history register of `u_chan3`, reaches it 37.6 ns into the 40 ns
-cycle at slow when the switch comes 16 ns in, and meets setup there by
-1.163 ns.
+Figures of the ECO come from run so18 (`runs/signoff_10.rst`, commit
+e5ba7a3), `make signoff-eco` on the ECO's layouts chan-eco-11 (the
+partition) and exc-eco-2 (the top), whose rounds give `check_antennas`
+antenna models of the SRAMs' and the partitions' input pins
+(`runs/antenna_1.rst`). Against so15's layouts (chan-eco-9 and exc-eco-1)
+the partition's setup fell from +0.270 to +0.253 ns and its utilization rose
+from 53.95% to 53.97%, the top's sign-off setup and hold stayed at +0.180
+and +0.043 ns, flat timing's hold at slow went from +0.094 to +0.086 ns, and
+no power figure moved by more than 0.04 mW. Release 1.1.1's figures come from so14, and its strict antenna check
+from this session's rebuild of its layouts (equal to release 1.1's). The
+ECO's weakest `scan_en` path, into the last resampler history register of
+`u_chan3`, reaches it 37.6 ns into the 40 ns cycle at slow when the switch
+comes 16 ns in, and meets setup there by 1.165 ns.
 
 The layout ECO (`flow/resampler_eco.mk`, `make eco-layout`) swaps the
 resampler on release 1.1's final partition database, places, stitches and
 clocks the new registers, repairs and routes the changed nets, and runs
 release 1.1's ECO rounds on the result through `rs_eco_rounds.tcl`, which
-keeps every cell of the start in place and names the ECO's cells
-`*rs_eco_*`. The top's stage then runs release 1.1's rounds on release 1.1's
-final top with the partition's new views, the same way: it added 68 cells
-(one clock buffer ahead of the top's register branch, since the partition's
-registers now arrive 0.14 to 0.17 ns later, and drive buffers), and its check
-round met setup at +0.179 ns.
+keeps every cell of the start in place, names the ECO's cells `*rs_eco_*`
+and gives `check_antennas` antenna models of the SRAMs' inputs, so that the
+rounds' antenna repair counts the macros' own metal. The top's stage then
+runs release 1.1's rounds on release 1.1's final top with the partition's
+new views, the same way, with antenna models of the partitions' inputs: it
+added 68 cells (one clock buffer ahead of the top's register branch, since
+the partition's registers now arrive 0.14 to 0.17 ns later, and drive
+buffers) and 9 antenna diodes.
 
 The multipliers' cycle rests on scheduled clock skew: the select counter
 0.74 ns ahead of the registers' mean, the products and accumulators 0.5 ns
@@ -218,7 +244,7 @@ in `runs/ir_drop_1.rst` (the partition's IR drop) and
 exit status to `build/signoff/make_status` (so16: 2, from the ECO's flat
 timing alone).
 
-![Partition after the resampler ECO (chan-eco-9): the new cells and the ECO's own in green in the east half of the band between the bank sets](runs/dorado_chan_eco_route.png)
+![Partition after the resampler ECO (chan-eco-11): the new cells and the ECO's own in green in the east half of the band between the bank sets](runs/dorado_chan_eco_route.png)
 
 ## RTL freeze
 
@@ -248,14 +274,15 @@ start failed on them at the first clock edge (`runs/exc_route_2.rst`).
 The project needs the installed `signoff` command (its sign-off), Verilator,
 Yosys with `read_slang`, OpenROAD with its `sta` and OpenROAD-flow-scripts
 (`FLOW_HOME`), Icarus Verilog for the gate-level scripts, and the IHP SG13G2
-PDK (`PDK_ROOT`), with Python 3 and NumPy for the model. The layout pictures
+PDK (`PDK_ROOT`), with Python 3 and NumPy for the model. The strict antenna
+check needs KLayout and the PDK's KLayout antenna deck. The layout pictures
 need ImageMagick.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make check eco-check-function` | the CI test: bench, mutants and coverage at both levels, the planted faults, the partition flow through global placement, early sign-off and the floorplan check, then the same function checks on release 1.2's ECO |
+| `make check eco-check-function` | the CI test: bench, mutants and coverage at both levels, the planted faults, the partition flow through global placement, early sign-off and the floorplan check, the strict antenna check on its three test layouts, then the same function checks on release 1.2's ECO |
 | `make bench` | `signoff run --only lock,design,bench` on both levels |
 | `make mutants` | the mutant check of the top bench |
 | `make tables cases` | regenerate the RTL tables and the bench vectors from the model |
@@ -273,6 +300,8 @@ need ImageMagick.
 | `make signoff-mbist` | the same two windows as steps with a summary, on levels that are already built and signed off whole |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and an SDC per mode and corner for both levels in `build/handoff`, then `make handoff-check` |
 | `make handoff-check` | times the hand-off set alone in plain `sta`, setup at slow and hold at fast in every mode, against the whole runs' worst slacks |
+| `make antenna-gds` | the strict antenna check on each level's GDS: a copy of the kit's antenna deck in which a diode or driver protects a gate only from the metal that joins it, with the hardened block pin nearest to each net over the limit; about 6 minutes for the partition and 25 for the top on 4 threads (`ANTENNA_THREADS`) |
+| `make antenna-cases` | the same check on three small layouts from `tests/cases/antenna`, of which it must fail two |
 | `make drc-extra` | the top's DRC with the deck's extra rule sets, alone, with its own output folder |
 | `make signoff` | every level from the checkout to GDS, the whole and release `signoff run` of both, the MBIST windows, the project's own scripts and the hand-off views, for release 1.1.1 and for release 1.2's ECO on it, as a graph of steps run up to four at a time (`SIGNOFF_STEPS`); it exits 0 only when every step of both passes, takes hours and does not run in CI |
 | `make signoff-eco` | the ECO's steps of `make signoff` and the two build steps that they read, with a summary and an exit status of their own: release 1.1's GDS rebuilt exactly, the ECO's function checks, its layout, the whole, release and MBIST-window runs of both levels, the gate-level checks, flat timing and the hand-off |
