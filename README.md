@@ -303,8 +303,8 @@ need ImageMagick.
 | `make antenna-gds` | the strict antenna check on each level's GDS: a copy of the kit's antenna deck in which a diode or driver protects a gate only from the metal that joins it, with the hardened block pin nearest to each net over the limit; about 6 minutes for the partition and 25 for the top on 4 threads (`ANTENNA_THREADS`) |
 | `make antenna-cases` | the same check on three small layouts from `tests/cases/antenna`, of which it must fail two |
 | `make drc-extra` | the top's DRC with the deck's extra rule sets, alone, with its own output folder |
-| `make signoff` | every level from the checkout to GDS, the whole and release `signoff run` of both, the MBIST windows, the project's own scripts and the hand-off views, for release 1.1.1 and for release 1.2's ECO on it, as a graph of steps run up to four at a time (`SIGNOFF_STEPS`); it exits 0 only when every step of both passes, takes hours and does not run in CI |
-| `make signoff-eco` | the ECO's steps of `make signoff` and the two build steps that they read, with a summary and an exit status of their own: release 1.1's GDS rebuilt exactly, the ECO's function checks, its layout, the whole, release and MBIST-window runs of both levels, the gate-level checks, flat timing and the hand-off |
+| `make signoff` | every level from the checkout to GDS, the whole and release `signoff run` of both, the MBIST windows, the project's own scripts (the strict antenna check on each GDS among them) and the hand-off views, for release 1.1.1 and for release 1.2's ECO on it, as a graph of steps run up to four at a time (`SIGNOFF_STEPS`); it exits 0 only when every step of both passes, takes hours and does not run in CI |
+| `make signoff-eco` | the ECO's steps of `make signoff` and the two build steps that they read, with a summary and an exit status of their own: release 1.1's GDS rebuilt exactly, the ECO's function checks, its layout, the whole, release and MBIST-window runs of both levels, the strict antenna check, the gate-level checks, flat timing and the hand-off |
 | `make release-run` | `make signoff`, with its exit status written to `build/signoff/make_status` |
 | `make eco-src` | the copy of the sources with the ECO's patch in `build/eco/src`, and the vectors that its model writes |
 | `make eco-check-function` | the ECO's bench, the resampler's own bench, the filter and MER checks (and their failure on release 1.1's tables), mutants and coverage, in CI |
